@@ -1,0 +1,311 @@
+Design plan
+===========
+
+``color_decoder`` is the plane-mask multisample color decoder of one render backend. It expands
+compressed 8x MSAA color tiles into per-sample colors for blend, at one tile every two cycles with
+four lanes. The block is closed on ASAP7 at 1.35 GHz (740.7 ps) at the SS corner (0.63 V, 100 C),
+with 24 SRAM macros, as one flat level. The ports, formats and registers are specified in the
+interface page. This page gives the units, the pipeline, the memories and their schedules, the
+clocks, resets and crossings, scan, and the floorplan.
+
+Data flow
+---------
+
+A descriptor enters the tile sequencer's ring. Tile n goes to lane n mod ``LANES``. The line
+ingress counts lines and steers each beat to its tile's lane, where the line lands in a free tile
+buffer or, while both are taken, in the lane's line store. The sequencer starts tiles in descriptor
+order, at most one in each even cycle. A started lane decodes one pixel a cycle in raster order
+through the residual unpacker, the plane-to-index transpose, the anchor reconstruction and the
+sample crossbar, and writes the samples into a row buffer. The sample egress takes rows in
+descriptor order, row 0 before row 1, and drives the east pins.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``color_decoder``
+     - Top level: instances, reset synchronizers, root clock gates
+   * - ``line_ingress``
+     - Input register at the west pins, line framing by ``line_last``, line count, beat steering,
+       length check, ``line_ready``
+   * - ``tile_sequencer``
+     - Descriptor ring (64 entries) with line, dispatch and retire pointers, start slot, hold for the
+       tile above, input register and ``desc_ready``
+   * - ``apb_registers``
+     - ``pclk`` domain: APB slave, ``CONTROL``, ``INFO``, the request and acknowledge handshake
+   * - ``core_registers``
+     - ``clk`` domain side of the handshake: ``STATUS``, ``TILES``, ``ERRORS``, the core's copy of
+       ``CONTROL``, the configured flag
+   * - ``decode_lane``
+     - One lane: tile buffers, line store, pixel pipeline, row buffer
+   * - ``line_store``
+     - Four ``sram_256x64`` used as one 256-bit wide FIFO of 64 lines
+   * - ``residual_unpacker``
+     - Per pixel: bit offset, window extraction, field split and sign extension
+   * - ``plane_transpose``
+     - Per pixel: eight 3-bit fragment pointers from the three planes
+   * - ``anchor_reconstruction``
+     - Predictor select and 32 8-bit adds, looping every cycle; stored-row reads and writes
+   * - ``sample_crossbar``
+     - Eight 8:1 selects of 32-bit slot colors
+   * - ``anchor_store``
+     - Eight ``sram_256x128`` in four banks shared by the lanes, column valid bits, bank ports
+   * - ``sample_egress``
+     - Two-level row merge, skid buffer, output registers at the east pins
+   * - ``sram_256x64``, ``sram_256x128``
+     - Wrappers of ``fakeram_256x64`` and ``fakeram_256x128``
+   * - ``clock_gate``
+     - Wrapper of the kit's integrated clock gate, with a test enable
+   * - ``bit_synchronizer``, ``reset_synchronizer``
+     - Two-flop synchronizers
+
+Lane
+----
+
+Tile buffers
+~~~~~~~~~~~~
+
+Each lane has two tile buffers of 1,024 bits, used in turn. A line lands in the free buffer while
+the line store is empty, and into the line store otherwise. The store's oldest line moves into a
+buffer as soon as one is free, 256 bits a cycle. A buffer is free again once the last pixel of its
+tile has left the unpacker and the anchor stage, so the next tile can start eight cycles after the
+previous one while the old buffer is still read.
+
+Beats arrive at 512 bits a cycle and the store takes 256, so while a line is written to the store the
+ingress takes one beat in two cycles. The ring holds at most 64 descriptors, so a lane holds at most
+64 / ``LANES`` lines besides its buffers, and the store (64 lines) never fills. Each store line keeps
+its beat count and length flag beside it.
+
+Pixel pipeline
+~~~~~~~~~~~~~~
+
+A tile started in cycle S takes pixel p through the stages below. Every stage moves one pixel a
+cycle and none stalls once the tile has started, which keeps the anchor store schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Cycle
+     - Stage
+     - Work
+   * - S + p
+     - U1
+     - Residual bit offset o_p (running sum), 256-bit window of the residual field at o_p
+   * - S + p + 1
+     - U2
+     - Field split by the four widths, sign extension, zero for slots at or past n_p and for a tile
+       whose residuals are unused; fragment pointers; effective predictor
+   * - S + p + 2
+     - A
+     - Prediction select and 32 8-bit adds; the result register feeds back as the left prediction
+   * - S + p + 3
+     - X
+     - Crossbar into the row buffer
+
+The anchor stage is the one loop that cannot be pipelined: the left prediction of pixel p is the
+result of pixel p - 1 from the previous cycle. Residuals and the predictor select are registered ahead
+of it, so the loop holds a 3:1 select of 256 bits and an 8-bit add.
+
+The lane keeps the decoded slots of row 0 (four pixels) for the above prediction of row 1, and the
+stored row of the column, read from the anchor store, for row 0.
+
+Row buffer
+~~~~~~~~~~
+
+The row buffer has two tile slots, each with a row 0 and a row 1 register of 1,024 bits. A tile
+starts only when its lane has a free tile slot, so the crossbar never waits for the egress. The
+egress frees a row when it takes it. With one slot a lane could not start the next tile until the
+egress had taken both rows of the previous one, which would cut the rate by a third.
+
+Tile sequencer
+--------------
+
+The ring holds 64 descriptors with three pointers: line (the next descriptor whose line will arrive),
+dispatch (the next tile to start) and retire (the next tile to leave). Tile n may start in cycle S
+when all of these hold:
+
+- S is even, and tile n - 1 has started (starts are in descriptor order, one per even cycle at most);
+- the tile's line is complete in one of its lane's tile buffers;
+- the lane's previous tile started at S - 8 or earlier, and the lane has a free tile slot;
+- no tile of the same column started in cycles S - 8 to S - 1.
+
+The last rule keeps a tile's stored-row reads after the writes of the tile above it (see below).
+
+Anchor store
+------------
+
+Bank x (0 to 3) holds pixel x of the stored bottom row of every column: two ``sram_256x128`` side by
+side, 256 bits a word, addressed by the column. A valid bit for each column, cleared by the core
+reset, is set with the last write of the column's row.
+
+Bank x is read only in even cycles and written only in odd cycles. A tile started in cycle S reads
+and writes at fixed offsets from S:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Bank
+     - Read (even)
+     - Write (odd)
+     - Data
+   * - 0
+     - S
+     - S + 7
+     - Pixel 4
+   * - 1
+     - S
+     - S + 9
+     - Pixel 5
+   * - 2
+     - S + 2
+     - S + 9
+     - Pixel 6
+   * - 3
+     - S + 2
+     - S + 11
+     - Pixel 7
+
+These are the cycles in which the macro samples its address. Tiles start in distinct even cycles, so
+two tiles never access one bank in the same cycle. The read of pixel x arrives registered in time for
+the anchor stage of pixel x at S + x + 2. The tile below reads bank 3 at S' + 2, after the tile
+above wrote it at S + 11, when S' >= S + 10, which the sequencer's column rule gives. The valid bit
+is sampled at S + 2.
+
+Sample egress
+-------------
+
+The egress takes tile n's rows from lane n mod ``LANES``, row 0 first. Lanes 0 and 1 merge at 2:1 in
+the north half of the east strip and lanes 2 and 3 in the south half, each into a register, and the
+two halves merge at 2:1 into the skid buffer and the output registers beside the pins. About 1,024
+wires cross any cut of the strip.
+
+Latency
+-------
+
+For a tile that finds its lane idle, counted from the edge at which its last line beat is taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 1
+     - The beat moves from the ingress register into the lane's tile buffer
+   * - 2 or 3
+     - Start (the next even cycle), U1 of pixel 0
+   * - S + 6
+     - X of pixel 3; row 0 complete
+   * - S + 7
+     - First merge level
+   * - S + 8
+     - Second merge level into the output register; ``smp_valid`` high at S + 9
+
+With S at most 3, ``smp_valid`` rises by cycle 12, within the 14 that the specification allows.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 26 26
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 740.7 ps
+     - 10 ns
+     - 3% of the period
+     - 8 ps
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 3% of the period
+     - 8 ps
+
+Each reset is asserted asynchronously and released through a ``reset_synchronizer`` of its domain.
+Only the synchronizer flops have an asynchronous clear. The rest of the logic uses the synchronized
+reset synchronously, since no ASAP7 scan flop has an asynchronous reset. ``test_mode`` replaces each
+synchronized reset by its pin. The synchronized resets also gate ``desc_ready``, ``line_ready``,
+``smp_valid`` and ``apb_ready`` after their output registers, so none of them is high at an edge at
+which its reset is asserted.
+
+The two domains talk through one four-phase handshake. The ``pclk`` side holds a command (write
+``CONTROL``, clear ``STATUS`` bits, or read a register) and raises ``request``. The core
+synchronizes ``request`` in a ``bit_synchronizer``, acts once on its rise, captures the read
+value, and raises ``acknowledge``, which follows the synchronized request. The ``pclk`` side
+synchronizes ``acknowledge``, takes the read value, drops ``request`` and waits for
+``acknowledge`` to fall. Command and read value are held stable while they cross, so they are
+qualified by the synchronized handshake and need no synchronizer. The core's acknowledge only follows
+the request, so a core reset in any phase leaves the handshake consistent.
+
+Three levels cross besides the handshake, each in a ``bit_synchronizer``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Level
+     - Direction
+     - Use
+   * - ``core_in_reset``
+     - clk to pclk
+     - Accesses that need the core end with ``apb_slverr``
+   * - ``configured``
+     - clk to pclk
+     - Cleared by the core reset, set when the core takes a ``CONTROL`` command. While it is low and
+       the core is out of reset, the ``pclk`` side sends ``CONTROL``. Being a level, it cannot be
+       missed, however short the core reset.
+   * - ``refresh_pending``
+     - pclk to clk
+     - Set by the APB reset, cleared when the core acknowledges the ``CONTROL`` command that follows
+       it. ``desc_ready`` is low while it is high.
+
+Clock gating
+------------
+
+Root clock gates sit beside the clock root: one for each lane, one for the anchor store, one for the
+ingress and one for the egress. Each closes when its unit has no work, and is open while the core
+reset is asserted (so that the units behind it see reset), while ``CONTROL.gate_off`` is set, and
+through its test enable in test mode. Synthesis adds enable gates on the wide registers (tile
+buffers, row buffers, the ring). With no descriptor pending only the sequencer, the APB side and the
+trunk up to the root gates toggle.
+
+The port registers (ingress, egress, the descriptor register and the APB registers) hang at one depth
+of gates and buffers from the root, so that their arrivals spread by 30 ps or less at SS and FF.
+
+Scan
+----
+
+Scan flops replace the flops after the floorplan, and 16 chains are stitched by location after
+global placement. The ``pclk`` domain has its own chain, the core chains are balanced, and no chain
+ends on a synchronizer's first stage. The reset synchronizer flops are not scanned. In shift mode
+``scan_en`` and ``test_mode`` are 1 and every clock gate is open through its test enable.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as tall as wide, sized from the synthesized netlist at 62%
+utilization (standard-cell and macro area over the core area). Line returns enter on the west edge,
+samples leave on the east edge, and descriptors and APB sit on the north edge. Each lane is a
+horizontal band with its four line-store macros as two mirrored pairs near the west edge, behind the
+ingress registers at the pins. The anchor store takes the north and south ends of the middle column,
+and the anchor reconstruction and crossbars of all lanes fill the space between them. The egress
+strip runs along the east edge.
+
+Every macro faces its pins (west edge, M4) into a channel of at least 8 um shared by a mirrored pair,
+and the channel holds the hold buffers of the SRAM inputs. Pins sit on M4 on the west and east edges
+and on M5 on the north and south edges. Signals route on M1 to M7 and power on M8 and M9.
+
+The top plan reserves every fourth M6 and M7 track of the kit's track grid, counted from the die
+origin. These carry routing blockages that nothing of the block overlaps, and the top must place the
+block on the grid given in the integration notes. Clock trunks (the nets from the root through the
+gates to each cluster driver) route on M6 and M7 only. Every flip-flop, clock gate and cell of five
+or more signal pins gets one site of placement padding on each side.
