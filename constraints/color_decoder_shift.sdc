@@ -1,0 +1,26 @@
+set_units -time ps -capacitance fF
+
+# scan shift, 100 MHz on both clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 300 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Shift mode holds scan enable and test mode high, which opens every clock gate and bypasses the
+# reset synchronizers.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+source constraints/color_decoder_common.sdc
+
+# test ports, south edge, 30% of the shift period on the tester side
+set_input_delay {*}$core_arrival -max 3000 $core_chain_inputs
+set_input_delay {*}$core_arrival -min 0 $core_chain_inputs
+set_output_delay {*}$core_arrival -max 3000 $core_chain_outputs
+set_output_delay {*}$core_arrival -min 0 $core_chain_outputs
+set_input_delay {*}$apb_arrival -max 3000 $apb_chain_inputs
+set_input_delay {*}$apb_arrival -min 0 $apb_chain_inputs
+set_output_delay {*}$apb_arrival -max 3000 $apb_chain_outputs
+set_output_delay {*}$apb_arrival -min 0 $apb_chain_outputs
