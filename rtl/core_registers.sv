@@ -1,0 +1,103 @@
+module core_registers (
+  input  logic        clock,
+  input  logic        reset_n,
+
+  // handshake with the APB side
+  input  logic        request,
+  input  logic        command_write,
+  input  logic [1:0]  command_register,
+  input  logic [3:0]  command_data,
+  output logic        acknowledge,
+  output logic [31:0] read_value,
+  output logic        configured,
+  input  logic        refresh_pending,
+
+  output logic        allow,
+  output logic        gate_off,
+
+  input  logic        error_valid,
+  input  logic [3:0]  error_bits,
+  input  logic        retire,
+  input  logic        idle
+);
+
+  localparam logic [1:0] CONTROL = 2'd0;
+  localparam logic [1:0] STATUS = 2'd1;
+  localparam logic [1:0] TILES = 2'd2;
+  localparam logic [1:0] ERRORS = 2'd3;
+
+  logic        request_seen;
+  logic        refresh_seen;
+  logic        act;
+  logic        enable;
+  logic [3:0]  status;
+  logic [3:0]  clear;
+  logic [31:0] tiles;
+  logic [31:0] errors;
+
+  bit_synchronizer #(.RESET_VALUE(1'b0)) u_request (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (request),
+    .data_out (request_seen)
+  );
+
+  bit_synchronizer #(.RESET_VALUE(1'b1)) u_refresh (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (refresh_pending),
+    .data_out (refresh_seen)
+  );
+
+  // the command is held while the request is up, so it is read here as is
+  assign act = request_seen && !acknowledge;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      acknowledge <= 1'b0;
+    else
+      acknowledge <= request_seen;
+  end
+
+  // core copy of CONTROL
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      enable <= 1'b0;
+      gate_off <= 1'b0;
+      configured <= 1'b0;
+    end else if (act && command_write && command_register == CONTROL) begin
+      enable <= command_data[0];
+      gate_off <= command_data[1];
+      configured <= 1'b1;
+    end
+  end
+
+  assign allow = enable && configured && !refresh_seen;
+
+  // status and counters; a new error wins over its clear
+  assign clear = act && command_write && command_register == STATUS ? command_data : 4'd0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      status <= '0;
+      tiles <= '0;
+      errors <= '0;
+    end else begin
+      status <= (status & ~clear) | (error_valid ? error_bits : 4'd0);
+      tiles <= tiles + 32'(retire);
+      errors <= errors + 32'(error_valid && error_bits != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (act && !command_write) begin
+      if (command_register == TILES)
+        read_value <= tiles;
+      else if (command_register == ERRORS)
+        read_value <= errors;
+      else
+        read_value <= {23'd0, idle, 4'd0, status};
+    end
+  end
+
+endmodule

@@ -1,0 +1,96 @@
+module line_store (
+  input  logic         clock,
+  input  logic         reset_n,
+
+  input  logic         assign_line,
+  input  logic         write,
+  input  logic [1:0]   write_row,
+  input  logic [255:0] write_data,
+  input  logic         write_end,
+  input  logic         write_has_beat1,
+  input  logic         write_length_error,
+  output logic         empty,
+
+  output logic         line_available,
+  input  logic         move_start,
+  output logic         read_valid,
+  output logic [1:0]   read_row,
+  output logic [255:0] read_data,
+  output logic         move_done,
+  output logic         move_has_beat1,
+  output logic         move_length_error
+);
+
+  logic [5:0]  write_line;
+  logic [5:0]  read_line;
+  logic [6:0]  assigned_lines;
+  logic [6:0]  complete_lines;
+  logic [63:0] line_has_beat1;
+  logic [63:0] line_length_error;
+  logic        moving;
+  logic [2:0]  rows_requested;
+  logic        read_issue;
+  logic [7:0]  address;
+
+  // writes from the ingress come first, reads of the oldest line fill the gaps
+  assign empty = assigned_lines == '0;
+  assign line_available = complete_lines != '0 && !moving;
+  assign read_issue = moving && !rows_requested[2] && !write;
+  assign address = write ? {write_line, write_row} : {read_line, rows_requested[1:0]};
+  assign move_done = read_valid && read_row == 2'd3;
+  assign move_has_beat1 = line_has_beat1[read_line];
+  assign move_length_error = line_length_error[read_line];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      write_line <= '0;
+      read_line <= '0;
+      assigned_lines <= '0;
+      complete_lines <= '0;
+      moving <= 1'b0;
+      rows_requested <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      assigned_lines <= assigned_lines + 7'(assign_line) - 7'(move_start);
+      complete_lines <= complete_lines + 7'(write_end) - 7'(move_start);
+      read_valid <= read_issue;
+      if (write_end)
+        write_line <= write_line + 6'd1;
+      if (move_start) begin
+        moving <= 1'b1;
+        rows_requested <= '0;
+      end else if (read_issue) begin
+        rows_requested <= rows_requested + 3'd1;
+      end
+      if (move_done) begin
+        moving <= 1'b0;
+        read_line <= read_line + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_issue)
+      read_row <= rows_requested[1:0];
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_end) begin
+      line_has_beat1[write_line] <= write_has_beat1;
+      line_length_error[write_line] <= write_length_error;
+    end
+  end
+
+  // four macros side by side, four rows a line
+  for (genvar macro = 0; macro < 4; macro++) begin : g_macro
+    sram_256x64 u_sram (
+      .clock      (clock),
+      .enable     (write || read_issue),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data[64 * macro +: 64]),
+      .read_data  (read_data[64 * macro +: 64])
+    );
+  end
+
+endmodule
