@@ -43,7 +43,7 @@ set_output_delay {*}$apb_arrival -min 0 [get_ports {apb_rdata[*] apb_ready apb_s
 # scan chains, the pclk one on scan_in[15] and scan_out[15]
 set apb_chain_inputs [get_ports {scan_in[15]}]
 set apb_chain_outputs [get_ports {scan_out[15]}]
-set core_chain_inputs [get_ports {scan_en test_mode scan_in[14] scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
+set core_chain_inputs [get_ports {scan_en scan_in[14] scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
 set core_chain_outputs [get_ports {scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
 
 # resets

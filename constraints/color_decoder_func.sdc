@@ -27,3 +27,7 @@ set_input_delay {*}$apb_arrival -max 5000 $apb_chain_inputs
 set_input_delay {*}$apb_arrival -min 0 $apb_chain_inputs
 set_output_delay {*}$apb_arrival -max 5000 $apb_chain_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_chain_outputs
+
+# Test mode is static in use. Timed from pclk without delay, its paths into the core and to the
+# core's outputs stay within the crossing bound, and those to the register bus outputs within pclk.
+set_input_delay {*}$apb_arrival 0 [get_ports test_mode]

@@ -24,3 +24,6 @@ set_input_delay {*}$apb_arrival -max 3000 $apb_chain_inputs
 set_input_delay {*}$apb_arrival -min 0 $apb_chain_inputs
 set_output_delay {*}$apb_arrival -max 3000 $apb_chain_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_chain_outputs
+
+# test mode, held high
+set_input_delay {*}$core_arrival 0 [get_ports test_mode]
