@@ -1,0 +1,95 @@
+DESIGN_TOP := color_decoder
+BUILD := build/$(DESIGN_TOP)
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SDC_FILE := constraints/color_decoder_func.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+include tools/tools.mk
+
+export DESIGN_TOP THREADS PLATFORM_DIR SDC_FILE RTL_FILES
+export BUILD_DIR := $(BUILD)
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan power_grid scan place picture check-floorplan signoff-early ci clean FORCE
+
+all: place picture
+
+# stage inputs
+# A stage is redone when the content of its inputs changes, not their dates: each stage's stamp holds
+# the hashes of its input files and settings, and is rewritten only when they differ.
+settings := $(TOOL_VERSIONS) threads=$(THREADS) platform=$(PLATFORM_DIR)
+
+inputs_synth := design.json $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
+inputs_floorplan := $(BUILD)/synth/$(DESIGN_TOP).v flow/kit.tcl flow/floorplan.tcl $(CONSTRAINTS)
+inputs_power_grid := $(BUILD)/floorplan/$(DESIGN_TOP).odb flow/kit.tcl flow/power_grid.tcl
+inputs_scan := $(BUILD)/power_grid/$(DESIGN_TOP).odb flow/kit.tcl flow/scan_insert.tcl
+inputs_place_global := $(BUILD)/scan/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/global_place.tcl flow/scan_stitch.tcl $(CONSTRAINTS)
+inputs_place_detail := $(BUILD)/place_global/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/detail_place.tcl $(CONSTRAINTS)
+inputs_picture := $(BUILD)/place_detail/$(DESIGN_TOP).def flow/picture.tcl
+
+$(BUILD)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(inputs_$*) && echo '$(settings)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN_TOP).v
+$(BUILD)/power_grid/inputs.sha256: $(BUILD)/floorplan/$(DESIGN_TOP).odb
+$(BUILD)/scan/inputs.sha256: $(BUILD)/power_grid/$(DESIGN_TOP).odb
+$(BUILD)/place_global/inputs.sha256: $(BUILD)/scan/$(DESIGN_TOP).odb
+$(BUILD)/place_detail/inputs.sha256: $(BUILD)/place_global/$(DESIGN_TOP).odb
+$(BUILD)/picture/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).def
+
+# synthesis
+synth: $(BUILD)/synth/$(DESIGN_TOP).v
+$(BUILD)/synth/$(DESIGN_TOP).v: $(BUILD)/synth/inputs.sha256
+	$(run_synth)
+
+# layout
+# The layout runs the functional constraints with scan_en and test_mode free, so that the scan
+# shift paths get hold repair too.
+layout := TEST_PINS_FREE=1
+
+floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).odb
+$(BUILD)/floorplan/$(DESIGN_TOP).odb $(BUILD)/floorplan/$(DESIGN_TOP).def &: $(BUILD)/floorplan/inputs.sha256
+	$(layout) $(call run_pnr,floorplan,flow/floorplan.tcl)
+
+power_grid: $(BUILD)/power_grid/$(DESIGN_TOP).odb
+$(BUILD)/power_grid/$(DESIGN_TOP).odb $(BUILD)/power_grid/$(DESIGN_TOP).def &: $(BUILD)/power_grid/inputs.sha256
+	$(layout) $(call run_pnr,power_grid,flow/power_grid.tcl)
+
+scan: $(BUILD)/scan/$(DESIGN_TOP).odb
+$(BUILD)/scan/$(DESIGN_TOP).odb $(BUILD)/scan/$(DESIGN_TOP).def &: $(BUILD)/scan/inputs.sha256
+	$(layout) $(call run_pnr,scan,flow/scan_insert.tcl)
+
+$(BUILD)/place_global/$(DESIGN_TOP).odb $(BUILD)/place_global/$(DESIGN_TOP).def &: $(BUILD)/place_global/inputs.sha256
+	$(layout) $(call run_pnr,place_global,flow/global_place.tcl)
+
+place: $(BUILD)/place_detail/$(DESIGN_TOP).odb
+$(BUILD)/place_detail/$(DESIGN_TOP).odb $(BUILD)/place_detail/$(DESIGN_TOP).def &: $(BUILD)/place_detail/inputs.sha256
+	$(layout) $(call run_pnr,place_detail,flow/detail_place.tcl)
+
+# picture of the placed design
+picture: $(BUILD)/picture/$(DESIGN_TOP).png
+$(BUILD)/picture/$(DESIGN_TOP).png: $(BUILD)/picture/inputs.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place_detail/$(DESIGN_TOP).def PICTURE=$@ \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
+
+# checks
+check-floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).def $(BUILD)/place_detail/$(DESIGN_TOP).def
+	for def in $^; do \
+	    CHECK_DEF=$$def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || exit 1; \
+	done
+
+signoff-early: $(BUILD)/place_detail/$(DESIGN_TOP).def
+	signoff run signoff/$(DESIGN_TOP).toml --early $<
+
+ci: place check-floorplan signoff-early
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)
