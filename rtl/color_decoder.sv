@@ -78,20 +78,25 @@ module color_decoder #(
   logic [7:0]            start_mask;
   logic [15:0]           start_tag;
 
-  logic [LANES-1:0]      assign_valid;
-  logic                  assign_store;
   logic [511:0]          beat_data;
   logic [LANES-1:0]      bypass_write;
+  logic                  bypass_first;
   logic                  bypass_half;
   logic [LANES-1:0]      bypass_end;
+  logic                  bypass_has_beat1;
+  logic                  bypass_length_error;
+  logic [LANES-1:0]      store_assign;
   logic [LANES-1:0]      store_write;
+  logic [LANES-1:0]      store_from_hold;
   logic [1:0]            store_row;
-  logic [255:0]          store_data;
+  logic [255:0]          hold_data;
+  logic [1:0]            hold_row;
   logic [LANES-1:0]      store_end;
-  logic                  line_has_beat1;
-  logic                  line_length_error;
+  logic                  store_has_beat1;
+  logic                  store_length_error;
 
   logic [LANES-1:0]      lane_can_bypass;
+  logic [LANES-1:0]      lane_reading;
   logic [LANES-1:0]      lane_buffer_ready;
   logic [LANES-1:0]      lane_slot_free;
   logic [256*LANES-1:0]  lane_result;
@@ -221,65 +226,75 @@ module color_decoder #(
 
   // lines
   line_ingress #(.LANES(LANES)) u_ingress (
-    .clock             (gated_clock[INGRESS_GATE]),
-    .reset_n           (core_reset_n),
-    .line_valid        (line_valid),
-    .line_ready        (line_ready),
-    .line_data         (line_data),
-    .line_last         (line_last),
-    .descriptor_count  (descriptor_count),
-    .descriptor_beats  (descriptor_beats),
-    .work              (ingress_work),
-    .lane_can_bypass   (lane_can_bypass),
-    .assign_valid      (assign_valid),
-    .assign_store      (assign_store),
-    .beat_data         (beat_data),
-    .bypass_write      (bypass_write),
-    .bypass_half       (bypass_half),
-    .bypass_end        (bypass_end),
-    .store_write       (store_write),
-    .store_row         (store_row),
-    .store_data        (store_data),
-    .store_end         (store_end),
-    .line_has_beat1    (line_has_beat1),
-    .line_length_error (line_length_error)
+    .clock               (gated_clock[INGRESS_GATE]),
+    .reset_n             (core_reset_n),
+    .line_valid          (line_valid),
+    .line_ready          (line_ready),
+    .line_data           (line_data),
+    .line_last           (line_last),
+    .descriptor_count    (descriptor_count),
+    .descriptor_beats    (descriptor_beats),
+    .work                (ingress_work),
+    .lane_can_bypass     (lane_can_bypass),
+    .lane_reading        (lane_reading),
+    .beat_data           (beat_data),
+    .bypass_write        (bypass_write),
+    .bypass_first        (bypass_first),
+    .bypass_half         (bypass_half),
+    .bypass_end          (bypass_end),
+    .bypass_has_beat1    (bypass_has_beat1),
+    .bypass_length_error (bypass_length_error),
+    .store_assign        (store_assign),
+    .store_write         (store_write),
+    .store_from_hold     (store_from_hold),
+    .store_row           (store_row),
+    .hold_data           (hold_data),
+    .hold_row            (hold_row),
+    .store_end           (store_end),
+    .store_has_beat1     (store_has_beat1),
+    .store_length_error  (store_length_error)
   );
 
   // lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     decode_lane u_lane (
-      .clock             (gated_clock[lane]),
-      .reset_n           (core_reset_n),
-      .assign_valid      (assign_valid[lane]),
-      .assign_store      (assign_store),
-      .beat_data         (beat_data),
-      .bypass_write      (bypass_write[lane]),
-      .bypass_half       (bypass_half),
-      .bypass_end        (bypass_end[lane]),
-      .store_write       (store_write[lane]),
-      .store_row         (store_row),
-      .store_data        (store_data),
-      .store_end         (store_end[lane]),
-      .line_has_beat1    (line_has_beat1),
-      .line_length_error (line_length_error),
-      .can_bypass        (lane_can_bypass[lane]),
-      .buffer_ready      (lane_buffer_ready[lane]),
-      .slot_free         (lane_slot_free[lane]),
-      .start             (start_valid && start_lane == LANE_BITS'(lane)),
-      .start_top_row     (start_top_row),
-      .start_mask        (start_mask),
-      .start_tag         (start_tag),
-      .bank_data         (bank_data),
-      .row_valid         (row_valid),
-      .result            (lane_result[256 * lane +: 256]),
-      .row_ready         (lane_row_ready[lane]),
-      .row_data          (lane_row_data[1024 * lane +: 1024]),
-      .row_pixel_valid   (lane_row_pixel_valid[4 * lane +: 4]),
-      .row_last          (lane_row_last[lane]),
-      .row_tag           (lane_row_tag[16 * lane +: 16]),
-      .take              (lane_take[lane]),
-      .error_valid       (lane_error_valid[lane]),
-      .error_bits        (lane_error_bits[4 * lane +: 4])
+      .clock               (gated_clock[lane]),
+      .reset_n             (core_reset_n),
+      .beat_data           (beat_data),
+      .bypass_write        (bypass_write[lane]),
+      .bypass_first        (bypass_first),
+      .bypass_half         (bypass_half),
+      .bypass_end          (bypass_end[lane]),
+      .bypass_has_beat1    (bypass_has_beat1),
+      .bypass_length_error (bypass_length_error),
+      .store_assign        (store_assign[lane]),
+      .store_write         (store_write[lane]),
+      .store_from_hold     (store_from_hold[lane]),
+      .store_row           (store_row),
+      .hold_data           (hold_data),
+      .hold_row            (hold_row),
+      .store_end           (store_end[lane]),
+      .store_has_beat1     (store_has_beat1),
+      .store_length_error  (store_length_error),
+      .can_bypass          (lane_can_bypass[lane]),
+      .reading             (lane_reading[lane]),
+      .buffer_ready        (lane_buffer_ready[lane]),
+      .slot_free           (lane_slot_free[lane]),
+      .start               (start_valid && start_lane == LANE_BITS'(lane)),
+      .start_top_row       (start_top_row),
+      .start_mask          (start_mask),
+      .start_tag           (start_tag),
+      .bank_data           (bank_data),
+      .row_valid           (row_valid),
+      .result              (lane_result[256 * lane +: 256]),
+      .row_ready           (lane_row_ready[lane]),
+      .row_data            (lane_row_data[1024 * lane +: 1024]),
+      .row_pixel_valid     (lane_row_pixel_valid[4 * lane +: 4]),
+      .row_last            (lane_row_last[lane]),
+      .row_tag             (lane_row_tag[16 * lane +: 16]),
+      .take                (lane_take[lane]),
+      .error_valid         (lane_error_valid[lane]),
+      .error_bits          (lane_error_bits[4 * lane +: 4])
     );
   end
 

@@ -3,19 +3,24 @@ module decode_lane (
   input  logic          reset_n,
 
   // lines from the ingress
-  input  logic          assign_valid,
-  input  logic          assign_store,
   input  logic [511:0]  beat_data,
   input  logic          bypass_write,
+  input  logic          bypass_first,
   input  logic          bypass_half,
   input  logic          bypass_end,
+  input  logic          bypass_has_beat1,
+  input  logic          bypass_length_error,
+  input  logic          store_assign,
   input  logic          store_write,
+  input  logic          store_from_hold,
   input  logic [1:0]    store_row,
-  input  logic [255:0]  store_data,
+  input  logic [255:0]  hold_data,
+  input  logic [1:0]    hold_row,
   input  logic          store_end,
-  input  logic          line_has_beat1,
-  input  logic          line_length_error,
+  input  logic          store_has_beat1,
+  input  logic          store_length_error,
   output logic          can_bypass,
+  output logic          reading,
 
   // tile start
   output logic          buffer_ready,
@@ -45,7 +50,6 @@ module decode_lane (
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] FILLING = 2'd1;
   localparam logic [1:0] FULL = 2'd2;
-  localparam logic [1:0] DECODING = 2'd3;
 
   logic [1023:0] buffer [2];
   logic [1:0]    buffer_state [2];
@@ -56,7 +60,7 @@ module decode_lane (
   logic          bypass_buffer;
   logic          move_buffer;
   logic          reserve;
-  logic          release_buffer;
+  logic          bypass_target;
 
   logic          store_empty;
   logic          store_line_available;
@@ -78,9 +82,9 @@ module decode_lane (
   logic          tile_overflow;
   logic          tile_used;
 
+  logic [1023:0] line;
   logic          first_valid;
   logic [2:0]    first_pixel;
-  logic          first_buffer;
   logic          first_slot;
   logic [5:0]    first_width;
   logic          first_used;
@@ -88,29 +92,28 @@ module decode_lane (
   logic [14:0]   first_offsets;
   logic [2:0]    first_errors;
   logic          first_top_row;
-  logic [8:0]    step;
   logic [2:0]    step_count;
+  logic [8:0]    step;
+  logic [23:0]   pointers;
 
   logic          second_valid;
   logic [2:0]    second_pixel;
-  logic          second_buffer;
   logic          second_slot;
   logic          second_used;
   logic [15:0]   second_widths;
   logic [14:0]   second_offsets;
-  logic [55:0]   second_slot_shifts;
   logic [2:0]    second_errors;
   logic          second_top_row;
+  logic [3:0]    second_slots;
+  logic [1:0]    second_predictor;
+  logic [23:0]   second_pointers;
+  logic [255:0]  second_base;
   logic          tile_row_valid;
-  logic [1023:0] decode_line;
-  logic [3:0]    pixel_slots;
-  logic [1:0]    pixel_predictor;
   logic          pixel_row_valid;
   logic          predictor_error;
   logic          predictor_errors;
 
   logic [255:0]  residual;
-  logic [23:0]   pointers;
   logic [23:0]   add_pointers;
   logic          add_slot;
   logic [23:0]   cross_pointers;
@@ -132,15 +135,16 @@ module decode_lane (
   line_store u_store (
     .clock              (clock),
     .reset_n            (reset_n),
-    .assign_line        (assign_valid && assign_store),
+    .assign_line        (store_assign),
     .write              (store_write),
-    .write_row          (store_row),
-    .write_data         (store_data),
+    .write_row          (store_from_hold ? hold_row : store_row),
+    .write_data         (store_from_hold ? hold_data : beat_data[255:0]),
     .write_end          (store_end),
-    .write_has_beat1    (line_has_beat1),
-    .write_length_error (line_length_error),
+    .write_has_beat1    (store_has_beat1),
+    .write_length_error (store_length_error),
     .empty              (store_empty),
     .line_available     (store_line_available),
+    .reading            (reading),
     .move_start         (move_start),
     .read_valid         (read_valid),
     .read_row           (read_row),
@@ -150,15 +154,19 @@ module decode_lane (
     .move_length_error  (move_length_error)
   );
 
-  // tile buffers, used in turn
-  assign reserve = assign_valid && !assign_store;
+  // tile buffers, used in turn; a tile takes a copy of its line at the start,
+  // so its buffer is free for the next line at once
+  assign reserve = bypass_write && bypass_first;
+  assign bypass_target = bypass_first ? fill_buffer : bypass_buffer;
   assign move_start = store_line_available && buffer_state[fill_buffer] == FREE;
-  assign can_bypass = store_empty && buffer_state[fill_buffer] == FREE;
   assign buffer_ready = buffer_state[next_buffer] == FULL;
 
-  // a buffer is handed back after pixel 5 leaves the first stage: no refill
-  // can write it before the edge after pixel 7 leaves the second stage
-  assign release_buffer = first_valid && first_pixel == 3'd5;
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      can_bypass <= 1'b0;
+    else
+      can_bypass <= store_empty && buffer_state[fill_buffer] == FREE;
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -172,15 +180,13 @@ module decode_lane (
         fill_buffer <= !fill_buffer;
       end
       if (bypass_end)
-        buffer_state[bypass_buffer] <= FULL;
+        buffer_state[bypass_target] <= FULL;
       if (move_done)
         buffer_state[move_buffer] <= FULL;
       if (start) begin
-        buffer_state[next_buffer] <= DECODING;
+        buffer_state[next_buffer] <= FREE;
         next_buffer <= !next_buffer;
       end
-      if (release_buffer)
-        buffer_state[first_buffer] <= FREE;
     end
   end
 
@@ -193,7 +199,7 @@ module decode_lane (
 
   always_ff @(posedge clock) begin
     for (int index = 0; index < 2; index++) begin
-      if (bypass_write && bypass_buffer == index[0])
+      if (bypass_write && bypass_target == index[0])
         buffer[index][512 * bypass_half +: 512] <= beat_data;
       if (read_valid && move_buffer == index[0])
         buffer[index][256 * read_row +: 256] <= read_data;
@@ -202,8 +208,8 @@ module decode_lane (
 
   always_ff @(posedge clock) begin
     if (bypass_end) begin
-      buffer_has_beat1[bypass_buffer] <= line_has_beat1;
-      buffer_length_error[bypass_buffer] <= line_length_error;
+      buffer_has_beat1[bypass_target] <= bypass_has_beat1;
+      buffer_length_error[bypass_target] <= bypass_length_error;
     end
     if (move_done) begin
       buffer_has_beat1[move_buffer] <= move_has_beat1;
@@ -229,7 +235,7 @@ module decode_lane (
   assign tile_overflow = !header_width_error && (buffer_has_beat1[next_buffer] ? tile_bits > 12'd512 : header_width != 6'd0);
   assign tile_used = !header_width_error && !tile_overflow;
 
-  // first unpacker stage
+  // first stage
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       first_valid <= 1'b0;
@@ -245,7 +251,7 @@ module decode_lane (
 
   always_ff @(posedge clock) begin
     if (start) begin
-      first_buffer <= next_buffer;
+      line <= buffer[next_buffer];
       first_slot <= write_slot;
       first_width <= header_width;
       first_used <= tile_used;
@@ -256,8 +262,8 @@ module decode_lane (
     end
   end
 
-  // step of the running offset: W x n of the pixel in the first stage
-  assign step_count = start ? next_header[2:0] : buffer[first_buffer][3 * (first_pixel + 3'd1) +: 3];
+  // step of the running offsets: W x n of the pixel in the first stage
+  assign step_count = start ? next_header[2:0] : line[3 * (first_pixel + 3'd1) +: 3];
 
   always_ff @(posedge clock) begin
     if (start)
@@ -266,7 +272,13 @@ module decode_lane (
       step <= 9'(first_width) * (9'(step_count) + 9'd1);
   end
 
-  // second stage copies of the tile
+  plane_transpose u_transpose (
+    .planes   (line[255:64]),
+    .pixel    (first_pixel),
+    .pointers (pointers)
+  );
+
+  // second stage
   always_ff @(posedge clock) begin
     if (!reset_n)
       second_valid <= 1'b0;
@@ -275,24 +287,22 @@ module decode_lane (
   end
 
   always_ff @(posedge clock) begin
-    if (first_valid)
+    if (first_valid) begin
       second_pixel <= first_pixel;
+      second_slots <= 4'(line[3 * first_pixel +: 3]) + 4'd1;
+      second_predictor <= line[24 + 2 * first_pixel +: 2];
+      second_pointers <= pointers;
+    end
     if (first_valid && first_pixel == 3'd0) begin
-      second_buffer <= first_buffer;
       second_slot <= first_slot;
       second_used <= first_used;
       second_widths <= first_widths;
       second_offsets <= first_offsets;
       second_errors <= first_errors;
       second_top_row <= first_top_row;
-      for (int slot = 1; slot < 8; slot++)
-        second_slot_shifts[8 * (slot - 1) +: 8] <= 8'(first_width) * 8'(slot);
+      second_base <= line[511:256];
     end
   end
-
-  assign decode_line = buffer[second_buffer];
-  assign pixel_slots = 4'(decode_line[3 * second_pixel +: 3]) + 4'd1;
-  assign pixel_predictor = decode_line[24 + 2 * second_pixel +: 2];
 
   // the column's stored row is known from the cycle of pixel 0 on
   assign pixel_row_valid = second_pixel == 3'd0 ? row_valid : tile_row_valid;
@@ -305,22 +315,16 @@ module decode_lane (
   residual_unpacker u_unpacker (
     .clock        (clock),
     .load         (start),
+    .load_width   (header_width),
     .first_valid  (first_valid),
     .step         (step),
-    .field        (buffer[first_buffer][1023:512]),
+    .field        (line[1023:512]),
     .second_valid (second_valid),
-    .slot_shifts  (second_slot_shifts),
     .widths       (second_widths),
     .offsets      (second_offsets),
-    .slots        (pixel_slots),
+    .slots        (second_slots),
     .used         (second_used),
     .residual     (residual)
-  );
-
-  plane_transpose u_transpose (
-    .planes   (decode_line[255:64]),
-    .pixel    (second_pixel),
-    .pointers (pointers)
   );
 
   anchor_reconstruction u_anchor (
@@ -328,10 +332,10 @@ module decode_lane (
     .reset_n         (reset_n),
     .select_valid    (second_valid),
     .pixel           (second_pixel),
-    .predictor       (pixel_predictor),
+    .predictor       (second_predictor),
     .top_row         (second_top_row),
     .row_valid       (pixel_row_valid),
-    .base            (decode_line[511:256]),
+    .base            (second_base),
     .bank_data       (bank_data),
     .predictor_error (predictor_error),
     .residual        (residual),
@@ -361,7 +365,7 @@ module decode_lane (
   // fragment pointers follow the pixel to the crossbar
   always_ff @(posedge clock) begin
     if (second_valid) begin
-      add_pointers <= pointers;
+      add_pointers <= second_pointers;
       add_slot <= second_slot;
     end
   end

@@ -12,6 +12,7 @@ module line_store (
   output logic         empty,
 
   output logic         line_available,
+  output logic         reading,
   input  logic         move_start,
   output logic         read_valid,
   output logic [1:0]   read_row,
@@ -30,14 +31,18 @@ module line_store (
   logic        moving;
   logic [2:0]  rows_requested;
   logic        read_issue;
+  logic [1:0]  last_row;
   logic [7:0]  address;
 
-  // writes from the ingress come first, reads of the oldest line fill the gaps
   assign empty = assigned_lines == '0;
   assign line_available = complete_lines != '0 && !moving;
-  assign read_issue = moving && !rows_requested[2] && !write;
-  assign address = write ? {write_line, write_row} : {read_line, rows_requested[1:0]};
-  assign move_done = read_valid && read_row == 2'd3;
+  // reads of the oldest line go first, and the ingress holds its rows back
+  // meanwhile; a line of one beat has no residual rows to move
+  assign last_row = move_has_beat1 ? 2'd3 : 2'd1;
+  assign read_issue = moving && rows_requested <= 3'(last_row);
+  assign reading = read_issue;
+  assign address = read_issue ? {read_line, rows_requested[1:0]} : {write_line, write_row};
+  assign move_done = read_valid && read_row == last_row;
   assign move_has_beat1 = line_has_beat1[read_line];
   assign move_length_error = line_length_error[read_line];
 
@@ -67,6 +72,12 @@ module line_store (
         read_line <= read_line + 6'd1;
       end
     end
+  end
+
+  // the ingress keeps its rows back while the store reads
+  always_ff @(posedge clock) begin
+    if (reset_n)
+      assert (!(write && read_issue));
   end
 
   always_ff @(posedge clock) begin

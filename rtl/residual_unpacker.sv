@@ -1,15 +1,15 @@
 module residual_unpacker (
   input  logic         clock,
 
-  // first stage: 256-bit window at the pixel's bit offset
+  // first stage: the pixel's eight slots at their bit offsets
   input  logic         load,
+  input  logic [5:0]   load_width,
   input  logic         first_valid,
   input  logic [8:0]   step,
   input  logic [511:0] field,
 
-  // second stage: slots and channels
+  // second stage: channels of each slot
   input  logic         second_valid,
-  input  logic [55:0]  slot_shifts,
   input  logic [15:0]  widths,
   input  logic [14:0]  offsets,
   input  logic [3:0]   slots,
@@ -17,34 +17,13 @@ module residual_unpacker (
   output logic [255:0] residual
 );
 
-  logic [8:0]   offset;
-  logic [255:0] window;
+  logic [8:0]   offset [8];
   logic [31:0]  slot_bits [8];
   logic [255:0] split;
 
-  // field[position +: 256], zero past the end, largest shift first
-  function automatic logic [255:0] window_at(input logic [511:0] bits, input logic [8:0] position);
-    logic [510:0] level8;
-    logic [382:0] level7;
-    logic [318:0] level6;
-    logic [286:0] level5;
-    logic [270:0] level4;
-    logic [262:0] level3;
-    logic [258:0] level2;
-    logic [256:0] level1;
-    level8 = position[8] ? {255'd0, bits[511:256]} : bits[510:0];
-    level7 = position[7] ? level8[510:128] : level8[382:0];
-    level6 = position[6] ? level7[382:64] : level7[318:0];
-    level5 = position[5] ? level6[318:32] : level6[286:0];
-    level4 = position[4] ? level5[286:16] : level5[270:0];
-    level3 = position[3] ? level4[270:8] : level4[262:0];
-    level2 = position[2] ? level3[262:4] : level3[258:0];
-    level1 = position[1] ? level2[258:2] : level2[256:0];
-    return position[0] ? level1[256:1] : level1[255:0];
-  endfunction
-
-  // window[position +: 32], zero past the end
-  function automatic logic [31:0] slot_at(input logic [255:0] bits, input logic [7:0] position);
+  // bits[position +: 32], zero past the end, largest shift first
+  function automatic logic [31:0] slot_at(input logic [511:0] bits, input logic [8:0] position);
+    logic [286:0] level8;
     logic [158:0] level7;
     logic [94:0]  level6;
     logic [62:0]  level5;
@@ -52,7 +31,8 @@ module residual_unpacker (
     logic [38:0]  level3;
     logic [34:0]  level2;
     logic [32:0]  level1;
-    level7 = position[7] ? {31'd0, bits[255:128]} : bits[158:0];
+    level8 = position[8] ? {31'd0, bits[511:256]} : bits[286:0];
+    level7 = position[7] ? level8[286:128] : level8[158:0];
     level6 = position[6] ? level7[158:64] : level7[94:0];
     level5 = position[5] ? level6[94:32] : level6[62:0];
     level4 = position[4] ? level5[62:16] : level5[46:0];
@@ -81,25 +61,24 @@ module residual_unpacker (
     return (value & keep) | (sign ? ~keep : 8'd0);
   endfunction
 
+  // slot s of pixel p starts at W x (n_0 + ... + n_(p-1) + s)
   always_ff @(posedge clock) begin
-    if (load)
-      offset <= '0;
-    else if (first_valid)
-      offset <= offset + step;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (load)
+        offset[slot] <= 9'(load_width) * 9'(slot);
+      else if (first_valid)
+        offset[slot] <= offset[slot] + step;
+    end
   end
 
   always_ff @(posedge clock) begin
-    if (first_valid)
-      window <= window_at(field, offset);
+    if (first_valid) begin
+      for (int slot = 0; slot < 8; slot++)
+        slot_bits[slot] <= slot_at(field, offset[slot]);
+    end
   end
 
   // slots past the pixel's count and tiles with unused residuals give zero
-  always_comb begin
-    slot_bits[0] = window[31:0];
-    for (int slot = 1; slot < 8; slot++)
-      slot_bits[slot] = slot_at(window, slot_shifts[8 * (slot - 1) +: 8]);
-  end
-
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       split[32 * slot +: 8] = channel_at(slot_bits[slot], 5'd0, widths[3:0]);

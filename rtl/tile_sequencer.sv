@@ -63,6 +63,7 @@ module tile_sequencer #(
   logic                 recent_lane;
   logic                 recent_column;
   logic                 start_now;
+  logic [LANE_BITS-1:0] lane_offset [LANES];
 
   // input register
   always_ff @(posedge clock) begin
@@ -201,8 +202,10 @@ module tile_sequencer #(
   end
 
   // work for the root clock gates
+  // a lane has work while one of the held tiles is its own
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_work
-    assign lane_work[lane] = held > 7'(LANE_BITS'(lane - int'(retire_pointer)));
+    assign lane_offset[lane] = LANE_BITS'(lane) - retire_pointer[LANE_BITS-1:0];
+    assign lane_work[lane] = held > 7'(lane_offset[lane]);
   end
 
   assign block_work = held != '0;
