@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no part in it. Each finding
+below is a concrete case that failed on the plan as it then stood. The plan and the specification were
+changed before the RTL was written, and each finding names the bench run, assertion or flow run that
+covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With one tile buffer a lane, tile 4's first beat reaches lane 0 while tile 0 still reads its
+       header, planes and anchors, so two pixels of every tile are corrupted, or the lane period grows
+       to 11 cycles (about 23 samples a cycle).
+     - serious
+     - Two tile buffers a lane, used in turn.
+     - ``workload``: every sample scored, rate asserted at 31.9 or more
+   * - O2
+     - Dispatch by column mod ``LANES`` gives lanes 0 and 1 two tiles a row on a surface six tiles
+       wide: 16 cycles of work in the 12 in which a row arrives.
+     - serious
+     - Tile n goes to lane n mod ``LANES``, with one anchor store shared by the lanes and a
+       dispatch hold for the tile above.
+     - ``odd_width`` at the rate goal; ``narrow`` (surfaces 1 to 9 wide)
+   * - O3
+     - The top-row flag forbade the above predictor in row 1 of a top-row tile, so those tiles decoded
+       from base and counted errors.
+     - serious
+     - Above is forbidden only at y = 0 of a top-row tile.
+     - ``format_errors``: top-row tiles with row 1 from above, no error counted
+   * - O4
+     - A one-beat line with nonzero widths read the previous tile's residual bits, and width codes 9 to
+       15 were undefined.
+     - minor
+     - Residuals past the received field, or a width above 8, are format errors decoded with zero
+       residuals.
+     - ``format_errors``: one-beat line after a two-beat tile in the same lane
+   * - L1
+     - Root clock gates closed during reset kept the gated units from seeing reset, so
+       ``smp_valid`` kept its power-up value.
+     - serious
+     - Every root clock gate is open while the core reset is asserted.
+     - four-state reset simulation; gate-level bench from random starts
+   * - L2
+     - A two-beat descriptor with a one-beat line took the next line's first beat as residuals, and
+       every later tile decoded from the wrong bits.
+     - serious
+     - Lines are framed by ``line_last`` alone; short lines get zero residuals, extra beats are
+       dropped.
+     - ``format_errors``: mismatches both ways, then exact tiles
+   * - L3
+     - After a core reset alone the core's copy of ``CONTROL`` was lost with nothing to resend it, and
+       an APB read during the reset waited for the whole reset.
+     - serious
+     - The core's reset state crosses to ``pclk``, accesses that need the core end with
+       ``apb_slverr``, ``CONTROL`` is sent again after either reset and ``desc_ready`` waits for it.
+     - ``core_reset``, ``apb_reset``: each reset alone in mid-traffic, accesses across it and in the
+       first cycle after it
+   * - L4
+     - A reset between the writes of one column's bottom row left half of it from an older row, so
+       the next tile's prediction depended on the reset's timing.
+     - serious
+     - A valid bit a column, cleared by the core reset and set by the row's last write; above from an
+       invalid column is a predictor error decoded from base.
+     - ``core_reset``: reset in mid-surface, then tiles that predict from above
+   * - L5
+     - With ``rst_n`` falling just before an edge and ``desc_valid`` and ``desc_ready`` high, the
+       synchronous reset cleared ``desc_ready`` only at that edge and the descriptor was lost.
+     - serious
+     - ``desc_ready``, ``line_ready``, ``smp_valid`` and ``apb_ready`` are gated by the synchronized
+       reset after their output registers.
+     - bench assertion: no transfer at an edge while its reset is asserted
+   * - B1
+     - Four abutted 256x128 macros left the inner macros' pins facing a neighbour, with no room for
+       their 534 pins and hold buffers.
+     - serious
+     - Mirrored pairs facing a shared channel of at least 8 um.
+     - floorplan check in CI; global route of the macro channels
+   * - B2
+     - A 4:1 select beside each output register put about 2,048 wires across the middle of a 40 um
+       egress strip, against about 1,810 usable tracks.
+     - serious
+     - A two-level 2:1 merge, so about 1,024 wires cross any cut.
+     - global-route congestion map of the egress strip
+   * - B3
+     - East registers at t and west registers at t + 60 ps meet the skew target but leave the west
+       registers 40 ps from the mean, over the sign-off rule.
+     - serious
+     - Port registers at one depth of gates and buffers from the root, held within 30 ps of each other.
+     - skew script; sign-off clocks check
+   * - B4
+     - IR drop fed along every M9 strap read under 1%, where point bumps 50 um apart give about 4.5%.
+     - serious
+     - The analysis is fed at the package's bumps, and the integration notes state the bump pitch.
+     - sign-off ir with the bump sources
+   * - B5
+     - Four lane bands of 70 um and a north row did not fit the 278 um core.
+     - minor
+     - Bands of about 65 um, the anchor store at the north and south ends of the middle column, and
+       the floorplan redrawn from the first synthesis.
+     - first placement and its floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two tiles of lanes 0 and 1 whose lines land one cycle apart both start in the next even cycle
+       and read bank 0 together; a lane held at its row register for an odd number of cycles writes
+       in a read cycle.
+     - serious
+     - At most one tile starts in each even cycle, in descriptor order, and a started tile never
+       stalls: it starts only with a free tile slot in its row buffer.
+     - ``latency`` and ``backpressure``: back-to-back one-beat lines with above predictors, odd stalls
+   * - R2
+     - A core reset shorter than a ``pclk`` period is missed by the APB side, no ``CONTROL`` refresh
+       follows, and ``desc_ready`` stays low for good.
+     - serious
+     - The core's ``configured`` level, cleared by the reset and set by the refresh, crosses to
+       ``pclk`` and requests the refresh; a level cannot be missed.
+     - ``core_reset``: an 8-cycle core reset, traffic and a waiting APB access resume
+   * - R3
+     - After a core reset, lines of descriptors accepted before it are still sent and decoded as the
+       new descriptors' lines.
+     - serious
+     - The interface requires the cache crossbar to discard every line of an earlier descriptor.
+     - bench assertion in the line driver
+   * - R4
+     - A skipped tile row leaves an older row stored, and the next tile predicts from it without
+       an error.
+     - moderate
+     - The interface requires each column's tiles in order from a top-row tile, with unneeded tiles
+       sent under a zero pixel mask.
+     - bench assertion in the tile generator
+   * - R5
+     - A 0.256 um placement grid for the top puts the block's fins, gates and M4 and M5 pins off their
+       grids in the chip.
+     - moderate
+     - The integration notes require a 34.56 um grid and orientation R0, which also keeps the M8 and
+       M9 pins and the rows on their grids.
+     - integration notes
