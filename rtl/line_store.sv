@@ -43,8 +43,6 @@ module line_store (
   assign reading = read_issue;
   assign address = read_issue ? {read_line, rows_requested[1:0]} : {write_line, write_row};
   assign move_done = read_valid && read_row == last_row;
-  assign move_has_beat1 = line_has_beat1[read_line];
-  assign move_length_error = line_length_error[read_line];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -83,6 +81,13 @@ module line_store (
   always_ff @(posedge clock) begin
     if (read_issue)
       read_row <= rows_requested[1:0];
+  end
+
+  always_ff @(posedge clock) begin
+    if (move_start) begin
+      move_has_beat1 <= line_has_beat1[read_line];
+      move_length_error <= line_length_error[read_line];
+    end
   end
 
   always_ff @(posedge clock) begin
