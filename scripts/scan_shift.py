@@ -44,12 +44,12 @@ def find(net):
     return net
 
 
-for left, right in re.findall(r"\bassign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]]+)\s*;", text):
+for left, right in re.findall(r"\bassign\s+(\\\S+\s|[\w$\[\]]+)\s*=\s*(\\\S+\s|[\w$\[\]]+)\s*;", text):
     alias[find(net_name(left))] = find(net_name(right))
 
 instances = {}
 loads = collections.defaultdict(list)
-statement = re.compile(r"(?:^|(?<=;))\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", re.S)
+statement = re.compile(r"(?:^|(?<=;))\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S)
 connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 for master, name, body in statement.findall(text):
     if master in ("module", "input", "output", "inout", "wire", "assign"):
