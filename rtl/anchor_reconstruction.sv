@@ -61,7 +61,7 @@ module anchor_reconstruction (
       above[result_pixel[1:0]] <= result;
   end
 
-  // the loop: left prediction is the previous result
+  // the loop, with the previous result as the left prediction
   always_comb begin
     for (int channel = 0; channel < 32; channel++)
       sum[8 * channel +: 8] = (take_left ? result[8 * channel +: 8] : operand[8 * channel +: 8]) + residual[8 * channel +: 8];

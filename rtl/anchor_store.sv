@@ -42,8 +42,8 @@ module anchor_store #(
     end
   end
 
-  // a column holds a row once a tile of it has started: the sequencer keeps
-  // the tile below ten cycles behind, after the last bank write
+  // a column counts as stored from the start of its first tile, since the
+  // sequencer keeps the tile below ten cycles behind, past the last write
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       column_valid <= '0;
@@ -55,7 +55,7 @@ module anchor_store #(
     end
   end
 
-  // bank schedule: reads in even cycles after the start, writes in odd ones
+  // reads in even cycles after the start, writes in odd ones
   assign bank_read = {history_valid[2], history_valid[2], history_valid[0], history_valid[0]};
   assign bank_write = {history_valid[11], history_valid[11], history_valid[9], history_valid[9]};
   assign bank_address[0] = history_valid[0] ? history_column[0] : history_column[9];

@@ -39,7 +39,7 @@ module color_decoder #(
 
   localparam int LANE_BITS = $clog2(LANES);
 
-  // gates: one per lane, then the anchor store, the ingress and the egress
+  // one gate per lane, then the anchor store, the ingress and the egress
   localparam int STORE_GATE = LANES;
   localparam int INGRESS_GATE = LANES + 1;
   localparam int EGRESS_GATE = LANES + 2;

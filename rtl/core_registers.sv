@@ -74,7 +74,7 @@ module core_registers (
 
   assign allow = enable && configured && !refresh_seen;
 
-  // status and counters; a new error wins over its clear
+  // a new error wins over its clear
   assign clear = act && command_write && command_register == STATUS ? command_data : 4'd0;
 
   always_ff @(posedge clock) begin

@@ -154,7 +154,7 @@ module decode_lane (
     .move_length_error  (move_length_error)
   );
 
-  // tile buffers, used in turn; a tile takes a copy of its line at the start,
+  // tile buffers are used in turn, and a tile copies its line at the start,
   // so its buffer is free for the next line at once
   assign reserve = bypass_write && bypass_first;
   assign bypass_target = bypass_first ? fill_buffer : bypass_buffer;
@@ -262,7 +262,7 @@ module decode_lane (
     end
   end
 
-  // step of the running offsets: W x n of the pixel in the first stage
+  // W x n of the pixel in the first stage steps the slot offsets
   assign step_count = start ? next_header[2:0] : line[3 * (first_pixel + 3'd1) +: 3];
 
   always_ff @(posedge clock) begin
@@ -381,7 +381,7 @@ module decode_lane (
     .samples  (samples)
   );
 
-  // row buffer: two tile slots of two rows
+  // row buffer of two tile slots
   always_ff @(posedge clock) begin
     if (result_valid)
       rows[{cross_slot, result_pixel[2]}][256 * result_pixel[1:0] +: 256] <= samples;

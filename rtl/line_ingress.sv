@@ -116,7 +116,7 @@ module line_ingress #(
   assign beat_kept = !beat_count[1];
 
   // a stored beat writes its lower row now and its upper row from the hold
-  // in the next cycle; reads of the lane's store go first
+  // in the next cycle, and reads of the lane's store go first
   assign hold_done = hold_valid && (!hold_write || !lane_reading[hold_lane]);
   assign blocked = store_mode && ((hold_valid && !hold_done) || (beat_kept && (lane_reading[lane] || (hold_valid && hold_write && hold_lane == lane))));
   assign advance = beat_valid && !blocked;
@@ -180,8 +180,8 @@ module line_ingress #(
   assign bypass_length_error = line_length_error;
   assign store_row = {beat_count[0], 1'b0};
 
-  // line_ready opens only for a beat whose descriptor is held; with the port
-  // open the next beat may end its line, so two descriptors are needed then
+  // line_ready opens only for a beat whose descriptor is held. With the port
+  // open the next beat may end its line, so two descriptors are needed then.
   assign next_line_index = line_index + 7'(advance && beat_last);
   assign lasts_held = 2'(skid_valid && skid_last && !advance) + 2'(pin_valid && pin_last && (skid_valid || !advance));
   assign descriptors_ahead = descriptor_count - next_line_index - 7'(lasts_held);

@@ -37,7 +37,7 @@ module line_store (
   assign empty = assigned_lines == '0;
   assign line_available = complete_lines != '0 && !moving;
   // reads of the oldest line go first, and the ingress holds its rows back
-  // meanwhile; a line of one beat has no residual rows to move
+  // meanwhile. A line of one beat has no residual rows to move.
   assign last_row = move_has_beat1 ? 2'd3 : 2'd1;
   assign read_issue = moving && rows_requested <= 3'(last_row);
   assign reading = read_issue;

@@ -1,14 +1,14 @@
 module residual_unpacker (
   input  logic         clock,
 
-  // first stage: the pixel's eight slots at their bit offsets
+  // first stage, the pixel's eight slots at their bit offsets
   input  logic         load,
   input  logic [5:0]   load_width,
   input  logic         first_valid,
   input  logic [8:0]   step,
   input  logic [511:0] field,
 
-  // second stage: channels of each slot
+  // second stage, channels of each slot
   input  logic         second_valid,
   input  logic [15:0]  widths,
   input  logic [14:0]  offsets,
@@ -42,7 +42,7 @@ module residual_unpacker (
     return position[0] ? level1[32:1] : level1[31:0];
   endfunction
 
-  // one channel: bits[position +: width] sign-extended to 8 bits
+  // one channel, bits[position +: width] sign-extended to 8 bits
   function automatic logic [7:0] channel_at(input logic [31:0] bits, input logic [4:0] position, input logic [3:0] width);
     logic [22:0] level4;
     logic [14:0] level3;

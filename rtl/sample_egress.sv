@@ -48,7 +48,7 @@ module sample_egress #(
   logic                 skid_last;
   logic [15:0]          skid_tag;
 
-  // second level: the halves take turns, LANES rows each
+  // the halves take turns at the second level, LANES rows each
   assign second_take = merge_valid[second_half] && !skid_valid;
 
   always_ff @(posedge clock) begin
@@ -62,7 +62,7 @@ module sample_egress #(
     end
   end
 
-  // first level: each half takes its lanes' rows in tile order
+  // each half takes its lanes' rows in tile order
   for (genvar half = 0; half < 2; half++) begin : g_half
     assign merge_source[half] = LANE_BITS'(half * HALF) + LANE_BITS'(merge_lane[half]);
     assign merge_free[half] = !merge_valid[half] || (second_take && second_half == half[0]);

@@ -201,8 +201,7 @@ module tile_sequencer #(
     end
   end
 
-  // work for the root clock gates
-  // a lane has work while one of the held tiles is its own
+  // a lane's clock gate opens while one of the held tiles is its own
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_work
     assign lane_offset[lane] = LANE_BITS'(lane) - retire_pointer[LANE_BITS-1:0];
     assign lane_work[lane] = held > 7'(lane_offset[lane]);
