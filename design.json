@@ -32,8 +32,10 @@
     "files": ["tb/color_decoder_model.sv", "tb/color_decoder_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 2,
+    "plusargs": ["+test=workload", "+test=odd_width", "+test=latency", "+test=random", "+test=random +seed=2",
+                 "+test=narrow", "+test=backpressure", "+test=format_errors", "+test=core_reset", "+test=apb_reset",
+                 "+test=registers", "+test=idle"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/color_decoder_model.sv",
