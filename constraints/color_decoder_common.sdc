@@ -10,45 +10,28 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
-# budgets count from the mean clock arrival
+# port groups by clock
+set core_inputs [get_ports {desc_valid desc_data[*] line_valid line_data[*] line_last smp_ready}]
+set core_outputs [get_ports {desc_ready line_ready smp_valid smp_data[*] smp_pixel_valid[*] smp_last smp_tag[*]}]
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+
+# The pclk chain shifts on scan_in[15] and scan_out[15], the core chains on the others.
+set apb_chain_inputs [get_ports {scan_in[15]}]
+set apb_chain_outputs [get_ports {scan_out[15]}]
+set core_chain_inputs [get_ports {scan_in[14] scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
+set core_chain_outputs [get_ports {scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
+
+# delays count from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 set apb_arrival [at_mean_arrival pclk]
 
-# line returns, west edge
-set_input_delay {*}$core_arrival -max 370 [get_ports {line_valid line_data[*] line_last}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {line_valid line_data[*] line_last}]
-set_output_delay {*}$core_arrival -max 370 [get_ports line_ready]
-set_output_delay {*}$core_arrival -min 0 [get_ports line_ready]
-
-# descriptors, north edge
-set_input_delay {*}$core_arrival -max 300 [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$core_arrival -max 300 [get_ports desc_ready]
-set_output_delay {*}$core_arrival -min 0 [get_ports desc_ready]
-
-# samples, east edge
-set_input_delay {*}$core_arrival -max 300 [get_ports smp_ready]
-set_input_delay {*}$core_arrival -min 0 [get_ports smp_ready]
-set_output_delay {*}$core_arrival -max 300 [get_ports {smp_valid smp_data[*] smp_pixel_valid[*] smp_last smp_tag[*]}]
-set_output_delay {*}$core_arrival -min 0 [get_ports {smp_valid smp_data[*] smp_pixel_valid[*] smp_last smp_tag[*]}]
-
-# register bus, north edge
-set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
-set_input_delay {*}$apb_arrival -max 5000 $apb_inputs
-set_input_delay {*}$apb_arrival -min 0 $apb_inputs
-set_output_delay {*}$apb_arrival -max 5000 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-set_output_delay {*}$apb_arrival -min 0 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-
-# scan chains, the pclk one on scan_in[15] and scan_out[15]
-set apb_chain_inputs [get_ports {scan_in[15]}]
-set apb_chain_outputs [get_ports {scan_out[15]}]
-set core_chain_inputs [get_ports {scan_en scan_in[14] scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
-set core_chain_outputs [get_ports {scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
-
 # resets
-set_input_delay {*}$core_arrival 0 [get_ports rst_n]
-set_input_delay {*}$apb_arrival 0 [get_ports presetn]
+# The resets have no budget and are bounded below, so they count from the clock source: from the
+# mean register arrival, a bound that ignores clock latency would lose the whole tree.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 
 # The resets are asserted asynchronously and released through reset synchronizers, so no edge
 # relation exists. One period of its own clock bounds each reset's spread to the synchronizers and

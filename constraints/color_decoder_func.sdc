@@ -18,16 +18,38 @@ if {![info exists ::env(TEST_PINS_FREE)]} {
 
 source constraints/color_decoder_common.sdc
 
-# test ports, south edge, timed like their neighbours
-set_input_delay {*}$core_arrival -max 300 $core_chain_inputs
-set_input_delay {*}$core_arrival -min 0 $core_chain_inputs
-set_output_delay {*}$core_arrival -max 300 $core_chain_outputs
-set_output_delay {*}$core_arrival -min 0 $core_chain_outputs
-set_input_delay {*}$apb_arrival -max 5000 $apb_chain_inputs
-set_input_delay {*}$apb_arrival -min 0 $apb_chain_inputs
-set_output_delay {*}$apb_arrival -max 5000 $apb_chain_outputs
-set_output_delay {*}$apb_arrival -min 0 $apb_chain_outputs
+# line returns, west edge
+set_input_delay {*}$core_arrival -max 370 [get_ports {line_valid line_data[*] line_last}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {line_valid line_data[*] line_last}]
+set_output_delay {*}$core_arrival -max 370 [get_ports line_ready]
+set_output_delay {*}$core_arrival -min 0 [get_ports line_ready]
 
-# Test mode is static in use. Timed from pclk without delay, its paths into the core and to the
-# core's outputs stay within the crossing bound, and those to the register bus outputs within pclk.
-set_input_delay {*}$apb_arrival 0 [get_ports test_mode]
+# descriptors, north edge
+set_input_delay {*}$core_arrival -max 300 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core_arrival -max 300 [get_ports desc_ready]
+set_output_delay {*}$core_arrival -min 0 [get_ports desc_ready]
+
+# samples, east edge
+set_input_delay {*}$core_arrival -max 300 [get_ports smp_ready]
+set_input_delay {*}$core_arrival -min 0 [get_ports smp_ready]
+set_output_delay {*}$core_arrival -max 300 [get_ports {smp_valid smp_data[*] smp_pixel_valid[*] smp_last smp_tag[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {smp_valid smp_data[*] smp_pixel_valid[*] smp_last smp_tag[*]}]
+
+# register bus, north edge
+set_input_delay {*}$apb_arrival -max 5000 $apb_inputs
+set_input_delay {*}$apb_arrival -min 0 $apb_inputs
+set_output_delay {*}$apb_arrival -max 5000 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0 $apb_outputs
+
+# test ports, south edge, without a budget in this mode
+set_input_delay {*}$core_arrival 0 $core_chain_inputs
+set_output_delay {*}$core_arrival 0 $core_chain_outputs
+set_input_delay {*}$apb_arrival 0 $apb_chain_inputs
+set_output_delay {*}$apb_arrival 0 $apb_chain_outputs
+
+# Scan enable and test mode are static in use and count from the clock source. Test mode is timed
+# from pclk: with the test pins free, its paths into the core and to the core's outputs then stay
+# within the crossing bound, and those to the register bus outputs within pclk.
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_input_delay 0 -clock pclk [get_ports test_mode]

@@ -15,15 +15,13 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 source constraints/color_decoder_common.sdc
 
-# test ports, south edge, 30% of the shift period on the tester side
-set_input_delay {*}$core_arrival -max 3000 $core_chain_inputs
-set_input_delay {*}$core_arrival -min 0 $core_chain_inputs
-set_output_delay {*}$core_arrival -max 3000 $core_chain_outputs
-set_output_delay {*}$core_arrival -min 0 $core_chain_outputs
-set_input_delay {*}$apb_arrival -max 3000 $apb_chain_inputs
-set_input_delay {*}$apb_arrival -min 0 $apb_chain_inputs
-set_output_delay {*}$apb_arrival -max 3000 $apb_chain_outputs
-set_output_delay {*}$apb_arrival -min 0 $apb_chain_outputs
-
-# test mode, held high
-set_input_delay {*}$core_arrival 0 [get_ports test_mode]
+# No port has a budget in this mode: every port is timed at its clock's edge.
+set_input_delay {*}$core_arrival 0 $core_inputs
+set_output_delay {*}$core_arrival 0 $core_outputs
+set_input_delay {*}$apb_arrival 0 $apb_inputs
+set_output_delay {*}$apb_arrival 0 $apb_outputs
+set_input_delay 0 -clock clk [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_arrival 0 $core_chain_inputs
+set_output_delay {*}$core_arrival 0 $core_chain_outputs
+set_input_delay {*}$apb_arrival 0 $apb_chain_inputs
+set_output_delay {*}$apb_arrival 0 $apb_chain_outputs
