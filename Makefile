@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power_grid scan place picture check-floorplan signoff-early ci clean FORCE
+.PHONY: all synth floorplan power_grid scan place clock_tree picture check-floorplan signoff-early ci clean FORCE
 
 all: place picture
 
@@ -27,8 +27,9 @@ inputs_synth := design.json $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
 inputs_floorplan := $(BUILD)/synth/$(DESIGN_TOP).v flow/kit.tcl flow/floorplan.tcl $(CONSTRAINTS)
 inputs_power_grid := $(BUILD)/floorplan/$(DESIGN_TOP).odb flow/kit.tcl flow/power_grid.tcl
 inputs_scan := $(BUILD)/power_grid/$(DESIGN_TOP).odb flow/kit.tcl flow/scan_insert.tcl
-inputs_place_global := $(BUILD)/scan/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/global_place.tcl flow/scan_stitch.tcl $(CONSTRAINTS)
-inputs_place_detail := $(BUILD)/place_global/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/detail_place.tcl $(CONSTRAINTS)
+inputs_place_global := $(BUILD)/scan/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/global_place.tcl flow/scan_stitch.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
+inputs_place_detail := $(BUILD)/place_global/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/detail_place.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
+inputs_clock_tree := $(BUILD)/place_detail/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/clock_tree.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_picture := $(BUILD)/place_detail/$(DESIGN_TOP).def flow/picture.tcl
 
 $(BUILD)/%/inputs.sha256: FORCE
@@ -41,6 +42,7 @@ $(BUILD)/power_grid/inputs.sha256: $(BUILD)/floorplan/$(DESIGN_TOP).odb
 $(BUILD)/scan/inputs.sha256: $(BUILD)/power_grid/$(DESIGN_TOP).odb
 $(BUILD)/place_global/inputs.sha256: $(BUILD)/scan/$(DESIGN_TOP).odb
 $(BUILD)/place_detail/inputs.sha256: $(BUILD)/place_global/$(DESIGN_TOP).odb
+$(BUILD)/clock_tree/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).odb
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).def
 
 # synthesis
@@ -71,6 +73,10 @@ $(BUILD)/place_global/$(DESIGN_TOP).odb $(BUILD)/place_global/$(DESIGN_TOP).def 
 place: $(BUILD)/place_detail/$(DESIGN_TOP).odb
 $(BUILD)/place_detail/$(DESIGN_TOP).odb $(BUILD)/place_detail/$(DESIGN_TOP).def &: $(BUILD)/place_detail/inputs.sha256
 	$(layout) $(call run_pnr,place_detail,flow/detail_place.tcl)
+
+clock_tree: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
+$(BUILD)/clock_tree/$(DESIGN_TOP).odb $(BUILD)/clock_tree/$(DESIGN_TOP).def &: $(BUILD)/clock_tree/inputs.sha256
+	$(layout) $(call run_pnr,clock_tree,flow/clock_tree.tcl)
 
 # picture of the placed design
 picture: $(BUILD)/picture/$(DESIGN_TOP).png

@@ -3,6 +3,11 @@ source [file dirname [info script]]/kit.tcl
 read_db $build/scan/$top.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+
+# the layout program's own settings
+if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 source [file dirname [info script]]/padding.tcl
 

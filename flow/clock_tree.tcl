@@ -1,0 +1,44 @@
+source [file dirname [info script]]/kit.tcl
+
+read_db $build/place_detail/$top.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# the layout program's own settings
+if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+}
+source [file dirname [info script]]/padding.tcl
+
+# Trunks, from the root through the gates to each cluster driver, route on M6 and M7 only. The
+# leaf nets take the signal layers.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# Port delays count from the mean arrival of the built tree, so the constraints are read again.
+set clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# hold at both corners, 10 ps in hand for the routed wires
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+write_db $build/clock_tree/$top.odb
+write_def $build/clock_tree/$top.def
+
+# reports
+estimate_parasitics -placement
+report_clock_skew > $build/clock_tree/skew.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end > $build/clock_tree/endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $build/clock_tree/hold_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/clock_tree/worst_paths.rpt
