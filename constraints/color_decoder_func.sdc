@@ -48,8 +48,8 @@ set_output_delay {*}$core_arrival 0 $core_chain_outputs
 set_input_delay {*}$apb_arrival 0 $apb_chain_inputs
 set_output_delay {*}$apb_arrival 0 $apb_chain_outputs
 
-# Scan enable and test mode are static in use and count from the clock source. Test mode is timed
-# from pclk: with the test pins free, its paths into the core and to the core's outputs then stay
-# within the crossing bound, and those to the register bus outputs within pclk.
-set_input_delay 0 -clock clk [get_ports scan_en]
-set_input_delay 0 -clock pclk [get_ports test_mode]
+# Scan enable and test mode are static in use and are timed from pclk without delay. Their paths
+# into the core then fall under the crossing bound, which ignores the tree's latency, and those
+# into the register bus and to its outputs under pclk. From the mean arrival of clk, the pclk
+# registers would lose the core tree's latency within the same bound.
+set_input_delay {*}$apb_arrival 0 [get_ports {scan_en test_mode}]

@@ -20,7 +20,7 @@ set_input_delay {*}$core_arrival 0 $core_inputs
 set_output_delay {*}$core_arrival 0 $core_outputs
 set_input_delay {*}$apb_arrival 0 $apb_inputs
 set_output_delay {*}$apb_arrival 0 $apb_outputs
-set_input_delay 0 -clock clk [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_arrival 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_arrival 0 $core_chain_inputs
 set_output_delay {*}$core_arrival 0 $core_chain_outputs
 set_input_delay {*}$apb_arrival 0 $apb_chain_inputs
