@@ -14,20 +14,9 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram_256x64 fakeram_256x128} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro {fakeram_256x64 fakeram_256x128} {
-    read_lef $platform/lef/$macro.lef
-}
 
 # routed layout, extracted
-read_def $::env(CHECK_DEF)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source [file dirname [info script]]/routed_layout.tcl
 report_checks -path_delay min_max -format end -group_path_count 1
 
 # clock pins of registers and macros, by clock

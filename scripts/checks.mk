@@ -1,0 +1,71 @@
+FINAL_STAGE ?= route
+FINAL_NETLIST ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN_TOP).v
+FINAL_DEF ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN_TOP).def
+SCAN_REPORT ?= $(BUILD)/place_global/scan_chains.rpt
+CHECKS := $(BUILD)/checks
+CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 4
+
+# The kit models only the RVT cells. The LVT and SLVT models are made from them at run time by
+# renaming, with the shared primitives left in the RVT files.
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+RVT_MODELS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v))
+CELL_MODELS := $(RVT_MODELS) $(KIT_MODELS)/empty.v $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+include tools/gate_sim.mk
+include tools/xreset.mk
+
+.PHONY: checks scan-shift clock-skew slvt-share idle-power rule-report
+
+checks: scan-shift xreset clock-skew slvt-share idle-power rule-report
+
+$(CHECKS)/cells/asap7_%.v: $(RVT_MODELS)
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# scan shift through every chain
+scan-shift: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)/scan_shift
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) --report $(SCAN_REPORT) \
+	    --plusargs $(CHECKS)/scan_shift/chains.f
+	$(call gate_sim,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $(FINAL_NETLIST) tests/scan_shift_tb.sv,$(CHECKS)/scan_shift/scan_shift.log,SCAN PASS,$(CHECKS)/scan_shift/chains.f)
+	@grep '^chain' $(CHECKS)/scan_shift/scan_shift.log
+
+# core skew and port-register spread at both corners
+clock-skew: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)/clock_skew
+	for corner in ss ff; do \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner $(CHECK_OPENROAD) scripts/clock_skew.tcl \
+	        > $(CHECKS)/clock_skew/$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(clk|pclk|FIGURE|SKEW)' $(CHECKS)/clock_skew/$$corner.log; \
+	    test $$status -eq 0 && tail -1 $(CHECKS)/clock_skew/$$corner.log | grep -q '^SKEW PASS' || exit 1; \
+	done
+
+slvt-share: $(FINAL_NETLIST)
+	python3 scripts/slvt_share.py $(FINAL_NETLIST)
+
+# idle power against the sustained workload, from gate-level activity over the bench's windows
+$(CHECKS)/power/%.log: $(FINAL_NETLIST) $(CELL_MODELS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(call gate_sim,color_decoder_tb,$(CELL_MODELS) $(MACRO_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$*,$@.run,BENCH PASS)
+	mv $@.run $@
+
+$(CHECKS)/power/%.saif: $(CHECKS)/power/%.log
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" { printf "%d", $$3 * 1000 + 0.5 }' $<); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" { printf "%d", $$3 * 1000 + 0.5 }' $<); \
+	test -n "$$from" -a -n "$$to" || { echo "no $* window in $<"; exit 1; }; \
+	$(call activity_sim,$(CELL_MODELS) $(MACRO_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$*,$(@D)/$*_activity.log,$(@D)/$*_nets.saif,$$from,$$to); \
+	python3 scripts/saif_pins.py $(FINAL_NETLIST) $(@D)/$*_nets.saif $@ --window $$from $$to
+
+idle-power: $(CHECKS)/power/idle.saif $(CHECKS)/power/workload.saif $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) IDLE_SAIF=$(CHECKS)/power/idle.saif WORKLOAD_SAIF=$(CHECKS)/power/workload.saif \
+	    SAIF_SCOPE=$(ACTIVITY_SCOPE) $(CHECK_OPENROAD) scripts/idle_power.tcl > $(CHECKS)/power/power.log 2>&1; \
+	    status=$$?; grep -E '^(standard-cell|FIGURE|POWER)' $(CHECKS)/power/power.log; \
+	    test $$status -eq 0 && tail -1 $(CHECKS)/power/power.log | grep -qx 'POWER PASS'
+
+# reserved tracks, trunk layers and padding, with the report that goes to integration
+rule-report: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	openroad -python -no_splash scripts/rule_report.py $(FINAL_DEF) $(CHECKS)/rule_report.txt \
+	    > $(CHECKS)/rule_report.log 2>&1; status=$$?; cat $(CHECKS)/rule_report.txt; test $$status -eq 0
