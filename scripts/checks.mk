@@ -38,7 +38,7 @@ clock-skew: $(FINAL_DEF)
 	for corner in ss ff; do \
 	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner $(CHECK_OPENROAD) scripts/clock_skew.tcl \
 	        > $(CHECKS)/clock_skew/$$corner.log 2>&1; status=$$?; \
-	    grep -E '^(clk|pclk|FIGURE|SKEW)' $(CHECKS)/clock_skew/$$corner.log; \
+	    grep -E '^(clk|pclk|  earliest|FIGURE|SKEW|FAIL)' $(CHECKS)/clock_skew/$$corner.log; \
 	    test $$status -eq 0 && tail -1 $(CHECKS)/clock_skew/$$corner.log | grep -q '^SKEW PASS' || exit 1; \
 	done
 

@@ -37,8 +37,11 @@ proc clock_sinks {clock} {
 }
 
 proc spread {pins} {
-    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-    list [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    set arrivals [lsort -real -index 0 [lmap pin $pins {list [get_property $pin arrival_max_rise] [get_full_name $pin]}]]
+    lassign [lindex $arrivals 0] earliest first
+    lassign [lindex $arrivals end] latest last
+    puts "  earliest $first, latest $last"
+    list $earliest $latest [expr {$latest - $earliest}]
 }
 
 set failures 0
