@@ -67,22 +67,29 @@ Lane
 Tile buffers
 ~~~~~~~~~~~~
 
-Each lane has two tile buffers of 1,024 bits, used in turn. A line lands in the free buffer while
-the line store is empty, and into the line store otherwise. The store's oldest line moves into a
-buffer as soon as one is free, 256 bits a cycle. A buffer is free again once the last pixel of its
-tile has left the unpacker and the anchor stage, so the next tile can start eight cycles after the
-previous one while the old buffer is still read.
+Each lane has two tile buffers of 1,024 bits, used in turn, and a working register of the same size.
+A tile copies its line from its buffer into the working register when it starts, so the buffer is free
+for the next line at once. Without the copy, mixed one- and two-beat traffic ran at 25 to 30 samples a
+cycle, because a buffer stayed taken until its tile's last pixel.
 
-Beats arrive at 512 bits a cycle and the store takes 256, so while a line is written to the store the
-ingress takes one beat in two cycles. The ring holds at most 64 descriptors, so a lane holds at most
-64 / ``LANES`` lines besides its buffers, and the store (64 lines) never fills. Each store line keeps
-its beat count and length flag beside it.
+The ingress chooses at a line's first beat whether the line goes straight into a free tile buffer
+(the line store is empty and a buffer is free) or into the line store. The store's oldest line moves
+into a buffer as soon as one is free, 256 bits a cycle, and a one-beat line moves in two rows. The
+store port is single, and its reads go before writes. A stored beat writes its lower 256 bits from the
+pin register and its upper 256 bits from a hold register in the next cycle, and a skid register behind
+the pins keeps a beat that must wait for the port. ``line_ready`` may therefore drop at a line's first
+beat while its lane moves a line from the store.
+
+The ring holds at most 64 descriptors, so a lane holds at most 64 / ``LANES`` lines besides its
+buffers, and the store (64 lines) never fills. Each store line keeps its beat count and length flag
+beside it.
 
 Pixel pipeline
 ~~~~~~~~~~~~~~
 
-A tile started in cycle S takes pixel p through the stages below. Every stage moves one pixel a
-cycle and none stalls once the tile has started, which keeps the anchor store schedule.
+The sequencer decides a start in cycle S - 2 and registers it in S - 1. The tile's header is decoded
+in S - 1, and pixel p of the tile then passes the stages below. Every stage moves one pixel a cycle and
+none stalls once the tile has started, which keeps the anchor store schedule.
 
 .. list-table::
    :header-rows: 1
@@ -93,21 +100,26 @@ cycle and none stalls once the tile has started, which keeps the anchor store sc
      - Work
    * - S + p
      - U1
-     - Residual bit offset o_p (running sum), 256-bit window of the residual field at o_p
+     - Each slot's 32 residual bits taken straight from the residual field at its own running offset
+       (o_p + W x s, stepped by W x n_p from pixel to pixel)
    * - S + p + 1
      - U2
-     - Field split by the four widths, sign extension, zero for slots at or past n_p and for a tile
-       whose residuals are unused; fragment pointers; effective predictor
+     - Channel split by the four widths, sign extension, zero for slots at or past n_p and for a tile
+       whose residuals are unused; fragment pointers; effective predictor, with the base or above
+       operand selected and registered
    * - S + p + 2
      - A
-     - Prediction select and 32 8-bit adds; the result register feeds back as the left prediction
+     - 2:1 select of the left operand or the registered one, and 32 8-bit adds; the result register
+       feeds back as the left operand
    * - S + p + 3
      - X
      - Crossbar into the row buffer
 
 The anchor stage is the one loop that cannot be pipelined: the left prediction of pixel p is the
-result of pixel p - 1 from the previous cycle. Residuals and the predictor select are registered ahead
-of it, so the loop holds a 3:1 select of 256 bits and an 8-bit add.
+result of pixel p - 1 from the previous cycle. Residuals and the choice between base and above are
+registered ahead of it, so the loop holds only a 2:1 select of 256 bits and an 8-bit add. A 256-bit
+window of the residual field followed by a split in the second stage, as first drawn, missed the
+clock by about 250 ps in that stage.
 
 The lane keeps the decoded slots of row 0 (four pixels) for the above prediction of row 1, and the
 stored row of the column, read from the anchor store, for row 0.
@@ -139,10 +151,14 @@ Anchor store
 
 Bank x (0 to 3) holds pixel x of the stored bottom row of every column: two ``sram_256x128`` side by
 side, 256 bits a word, addressed by the column. A valid bit for each column, cleared by the core
-reset, is set with the last write of the column's row.
+reset, is set when a tile of that column starts and looked up at the start of the next one. Setting it
+at the last write and sampling it two cycles after the start, as first planned, came too late for
+pixel 0's predictor, which is chosen in S + 1. The two are equivalent, because the tile below starts
+at least ten cycles later, after every write of the tile above, and a core reset clears every bit and
+every tile in flight.
 
 Bank x is read only in even cycles and written only in odd cycles. A tile started in cycle S reads
-and writes at fixed offsets from S:
+and writes at fixed offsets from S. The lane's results pass a register in the store before the write.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +170,7 @@ and writes at fixed offsets from S:
      - Data
    * - 0
      - S
-     - S + 7
+     - S + 9
      - Pixel 4
    * - 1
      - S
@@ -162,7 +178,7 @@ and writes at fixed offsets from S:
      - Pixel 5
    * - 2
      - S + 2
-     - S + 9
+     - S + 11
      - Pixel 6
    * - 3
      - S + 2
@@ -170,10 +186,10 @@ and writes at fixed offsets from S:
      - Pixel 7
 
 These are the cycles in which the macro samples its address. Tiles start in distinct even cycles, so
-two tiles never access one bank in the same cycle. The read of pixel x arrives registered in time for
-the anchor stage of pixel x at S + x + 2. The tile below reads bank 3 at S' + 2, after the tile
-above wrote it at S + 11, when S' >= S + 10, which the sequencer's column rule gives. The valid bit
-is sampled at S + 2.
+two tiles never access one bank in the same cycle. The read of pixel x arrives registered in the lane
+in time for the anchor stage of pixel x at S + x + 2. The tile below a tile started at S starts at
+S' >= S + 10, by the sequencer's column rule, so it reads banks 0 and 1 at S + 10 or later, after
+their write at S + 9, and banks 2 and 3 at S + 12 or later, after their write at S + 11.
 
 Sample egress
 -------------
@@ -195,9 +211,11 @@ For a tile that finds its lane idle, counted from the edge at which its last lin
    * - Cycle
      - Step
    * - 1
-     - The beat moves from the ingress register into the lane's tile buffer
-   * - 2 or 3
-     - Start (the next even cycle), U1 of pixel 0
+     - The beat moves from the pin register into the lane's tile buffer
+   * - 1 or 2
+     - The sequencer decides the start (S - 2, an even cycle), as the beat lands
+   * - S
+     - U1 of pixel 0
    * - S + 6
      - X of pixel 3; row 0 complete
    * - S + 7
@@ -205,7 +223,8 @@ For a tile that finds its lane idle, counted from the edge at which its last lin
    * - S + 8
      - Second merge level into the output register; ``smp_valid`` high at S + 9
 
-With S at most 3, ``smp_valid`` rises by cycle 12, within the 14 that the specification allows.
+``smp_valid`` rises 12 or 13 cycles after the last beat, by the phase of the start, within the 14 that
+the specification allows. The bench measures 13 in its ``latency`` run.
 
 Clocks, resets and crossings
 ----------------------------
