@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power_grid scan place clock_tree picture check-floorplan signoff-early ci clean FORCE
+.PHONY: all synth floorplan power_grid scan place clock_tree route picture check-floorplan signoff-early ci clean FORCE
 
 all: place picture
 
@@ -30,6 +30,7 @@ inputs_scan := $(BUILD)/power_grid/$(DESIGN_TOP).odb flow/kit.tcl flow/scan_inse
 inputs_place_global := $(BUILD)/scan/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/global_place.tcl flow/scan_stitch.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_place_detail := $(BUILD)/place_global/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/detail_place.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_clock_tree := $(BUILD)/place_detail/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/clock_tree.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
+inputs_route := $(BUILD)/clock_tree/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/route.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_picture := $(BUILD)/place_detail/$(DESIGN_TOP).def flow/picture.tcl
 
 $(BUILD)/%/inputs.sha256: FORCE
@@ -43,6 +44,7 @@ $(BUILD)/scan/inputs.sha256: $(BUILD)/power_grid/$(DESIGN_TOP).odb
 $(BUILD)/place_global/inputs.sha256: $(BUILD)/scan/$(DESIGN_TOP).odb
 $(BUILD)/place_detail/inputs.sha256: $(BUILD)/place_global/$(DESIGN_TOP).odb
 $(BUILD)/clock_tree/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).odb
+$(BUILD)/route/inputs.sha256: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).def
 
 # synthesis
@@ -77,6 +79,10 @@ $(BUILD)/place_detail/$(DESIGN_TOP).odb $(BUILD)/place_detail/$(DESIGN_TOP).def 
 clock_tree: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
 $(BUILD)/clock_tree/$(DESIGN_TOP).odb $(BUILD)/clock_tree/$(DESIGN_TOP).def &: $(BUILD)/clock_tree/inputs.sha256
 	$(layout) $(call run_pnr,clock_tree,flow/clock_tree.tcl)
+
+route: $(BUILD)/route/$(DESIGN_TOP).odb
+$(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/route/$(DESIGN_TOP).def &: $(BUILD)/route/inputs.sha256
+	$(layout) $(call run_pnr,route,flow/route.tcl)
 
 # picture of the placed design
 picture: $(BUILD)/picture/$(DESIGN_TOP).png

@@ -21,10 +21,13 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# hold at both corners, 10 ps in hand for the routed wires
+# hold at both corners
+# The kit's delay cells (HB), barred with the other small cells, are freed for hold repair: each
+# replaces a chain of plain buffers.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

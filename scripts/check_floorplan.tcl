@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         lappend taps $inst
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
         lappend cells $inst
     }
 }
