@@ -5,8 +5,8 @@ SCAN_REPORT ?= $(BUILD)/place_global/scan_chains.rpt
 CHECKS := $(BUILD)/checks
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 4
 
-# The kit models only the RVT cells. The LVT and SLVT models are made from them at run time by
-# renaming, with the shared primitives left in the RVT files.
+# The kit models only the RVT cells, fill and taps included. The LVT and SLVT models are made from
+# them at run time by renaming, with the shared primitives left in the RVT files.
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 RVT_MODELS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v))
 CELL_MODELS := $(RVT_MODELS) $(KIT_MODELS)/empty.v $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
@@ -20,9 +20,9 @@ include tools/xreset.mk
 
 checks: scan-shift xreset clock-skew slvt-share idle-power rule-report
 
-$(CHECKS)/cells/asap7_%.v: $(RVT_MODELS)
+$(CHECKS)/cells/asap7_%.v: $(RVT_MODELS) $(KIT_MODELS)/empty.v scripts/checks.mk
 	@mkdir -p $(@D)
-	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(filter %.v,$^) > $@
 
 # scan shift through every chain
 scan-shift: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan_shift_tb.sv
@@ -35,12 +35,14 @@ scan-shift: $(FINAL_NETLIST) $(CELL_MODELS) tests/scan_shift_tb.sv
 # core skew and port-register spread at both corners
 clock-skew: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)/clock_skew
+	failed=0; \
 	for corner in ss ff; do \
 	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner $(CHECK_OPENROAD) scripts/clock_skew.tcl \
 	        > $(CHECKS)/clock_skew/$$corner.log 2>&1; status=$$?; \
 	    grep -E '^(clk|pclk|  earliest|FIGURE|SKEW|FAIL)' $(CHECKS)/clock_skew/$$corner.log; \
-	    test $$status -eq 0 && tail -1 $(CHECKS)/clock_skew/$$corner.log | grep -q '^SKEW PASS' || exit 1; \
-	done
+	    test $$status -eq 0 && tail -1 $(CHECKS)/clock_skew/$$corner.log | grep -q '^SKEW PASS' || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 slvt-share: $(FINAL_NETLIST)
 	python3 scripts/slvt_share.py $(FINAL_NETLIST)
