@@ -53,3 +53,10 @@ set_output_delay {*}$apb_arrival 0 $apb_chain_outputs
 # into the register bus and to its outputs under pclk. From the mean arrival of clk, the pclk
 # registers would lose the core tree's latency within the same bound.
 set_input_delay {*}$apb_arrival 0 [get_ports {scan_en test_mode}]
+
+# With the test pins free, the reset bypass joins rst_n, and test_mode through its select, straight
+# to the outputs that the core reset holds low. Those paths exist only in test mode, where the shift
+# constraints time them.
+if {[info exists ::env(TEST_PINS_FREE)]} {
+    set_false_path -from [get_ports {rst_n test_mode}] -to [get_ports {desc_ready line_ready smp_valid}]
+}
