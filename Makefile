@@ -16,7 +16,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power_grid scan place clock_tree route picture check-floorplan signoff-early ci clean FORCE
 
-all: place picture
+all: route picture
 
 # stage inputs
 # A stage is redone when the content of its inputs changes, not their dates: each stage's stamp holds
@@ -100,8 +100,11 @@ check-floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).def $(BUILD)/place_detail/$(DE
 signoff-early: $(BUILD)/place_detail/$(DESIGN_TOP).def
 	signoff run signoff/$(DESIGN_TOP).toml --early $<
 
-ci: place check-floorplan signoff-early
+ci: route check-floorplan signoff-early
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
 
 clean:
 	rm -rf $(BUILD)
+
+# the project's own checks on the final layout
+-include scripts/checks.mk

@@ -14,7 +14,9 @@ source [file dirname [info script]]/padding.tcl
 # leaf nets take the signal layers.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+# Clock gates are copied towards their registers, so that each copy's clock arrives close to theirs
+# and its enable keeps most of the period.
+clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -clone_clock_gates
 
 # Port delays count from the mean arrival of the built tree, so the constraints are read again.
 set clock_tree_built 1
