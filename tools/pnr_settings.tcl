@@ -1,2 +1,6 @@
 # repair prices: at this clock, period is worth more than cell area
 set_opt_config -area_per_period 10
+
+# Clock trees: skew held to 30 ps, and clock gates copied towards their registers, so that each
+# copy's clock arrives close to theirs and its enable keeps most of the period.
+set tree_options {-max_skew 30 -clone_clock_gates}
