@@ -4,7 +4,8 @@ read_db $build/place_detail/$top.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-# the layout program's own settings
+# the layout program's own settings, which may add options of its tree builder
+set tree_options {}
 if {[info exists ::env(PNR_SETTINGS)]} {
     source $::env(PNR_SETTINGS)
 }
@@ -14,9 +15,7 @@ source [file dirname [info script]]/padding.tcl
 # leaf nets take the signal layers.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Clock gates are copied towards their registers, so that each copy's clock arrives close to theirs
-# and its enable keeps most of the period.
-clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -clone_clock_gates
+clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 
 # Port delays count from the mean arrival of the built tree, so the constraints are read again.
 set clock_tree_built 1

@@ -37,4 +37,4 @@ foreach pin [[[ord::get_db_block] findNet scan_en] getITerms] {
     incr scan_enable_loads
 }
 puts "scan_en drives $scan_enable_loads pins directly"
-check_routability -report_file $build/place_detail/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/place_detail/congestion.rpt

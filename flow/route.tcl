@@ -42,7 +42,10 @@ write_def $build/route/$top.def
 write_verilog $build/route/$top.v
 
 # reports
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route/$top.spef
+read_spef -corner slow $build/route/$top.spef
+read_spef -corner fast $build/route/$top.spef
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -52,4 +55,3 @@ report_clock_skew > $build/route/skew.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $build/route/endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $build/route/hold_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/route/worst_paths.rpt
-report_wire_length -summary
