@@ -197,12 +197,19 @@ module decode_lane (
       move_buffer <= fill_buffer;
   end
 
+  // writes go to constant slices. A computed offset turns into a select with
+  // a negative base in the synthesis reader's netlist, and Verilator takes
+  // that base as zero, so beat 1 would miss the upper half there.
   always_ff @(posedge clock) begin
     for (int index = 0; index < 2; index++) begin
-      if (bypass_write && bypass_target == index[0])
-        buffer[index][512 * bypass_half +: 512] <= beat_data;
-      if (read_valid && move_buffer == index[0])
-        buffer[index][256 * read_row +: 256] <= read_data;
+      for (int half = 0; half < 2; half++) begin
+        if (bypass_write && bypass_target == index[0] && bypass_half == half[0])
+          buffer[index][512 * half +: 512] <= beat_data;
+      end
+      for (int row = 0; row < 4; row++) begin
+        if (read_valid && move_buffer == index[0] && read_row == 2'(row))
+          buffer[index][256 * row +: 256] <= read_data;
+      end
     end
   end
 
@@ -383,8 +390,10 @@ module decode_lane (
 
   // row buffer of two tile slots
   always_ff @(posedge clock) begin
-    if (result_valid)
-      rows[{cross_slot, result_pixel[2]}][256 * result_pixel[1:0] +: 256] <= samples;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      if (result_valid && result_pixel[1:0] == 2'(pixel))
+        rows[{cross_slot, result_pixel[2]}][256 * pixel +: 256] <= samples;
+    end
   end
 
   always_ff @(posedge clock) begin
