@@ -32,7 +32,7 @@ bench: $(BENCH_DIR)/obj/bench
 	while read -r arguments; do \
 	    name=$$(echo $$arguments | sed 's/+//g; s/ /,/g'); \
 	    log=$(BENCH_DIR)/run.$$name.log; \
-	    $(BENCH_DIR)/obj/bench +verilator+seed+1 $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    $(BENCH_DIR)/obj/bench +verilator+seed+1 +verilator+rand+reset+2 $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	        echo "$$name: pass"; \
