@@ -15,7 +15,11 @@ source [file dirname [info script]]/padding.tcl
 # leaf nets take the signal layers.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
+# SLVT buffers keep the insertion delay near 330 ps, so that the 5% derates split the registers'
+# arrivals less.
+clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL {*}$tree_options
 
 # Port delays count from the mean arrival of the built tree, so the constraints are read again.
 set clock_tree_built 1
