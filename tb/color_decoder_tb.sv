@@ -946,13 +946,26 @@ module color_decoder_tb;
         if (!transfer.data[0]) begin
           enable_off = 1;
           enable_off_time = transfer.completed;
-        end
+        end else
+          enable_off = 0;
       end
       ADDRESS_STATUS:
         registers.status_clear(transfer.data[3:0], transfer.sampled, transfer.completed);
       default: ;
     endcase
   endfunction
+
+  // each setup phase in the cycle after the previous access ends
+  task automatic apb_burst(apb_transfer transfers [$]);
+    int last;
+    foreach (transfers[i]) begin
+      transfers[i].immediate = i > 0;
+      apb_queue.push_back(transfers[i]);
+      apb_issued++;
+    end
+    last = apb_issued;
+    wait (apb_finished >= last);
+  endtask
 
   task automatic apb_read(input bit [11:0] address, output bit [31:0] rdata, output bit slverr, output bit abandoned,
                           input bit immediate = 0);
@@ -1003,6 +1016,18 @@ module color_decoder_tb;
     expect_register(ADDRESS_TILES, accepted_log.size(), {what, ": TILES"});
     expect_register(ADDRESS_ERRORS, errored_since(0), {what, ": ERRORS"});
     expect_register(ADDRESS_STATUS, {23'b0, 1'b1, 4'b0, status}, {what, ": STATUS"});
+  endtask
+
+  // with nothing held, desc_ready shows the core's copy of CONTROL.enable
+  task automatic expect_core_enable(bit enable, string what);
+    #(CONTROL_SETTLE);
+    repeat (20) begin
+      @(posedge clk);
+      if (desc_ready !== enable) begin
+        fail($sformatf("%s: desc_ready %b with CONTROL.enable %b and nothing held", what, desc_ready, enable));
+        return;
+      end
+    end
   endtask
 
   // reads of core registers while traffic runs
@@ -1656,6 +1681,62 @@ module color_decoder_tb;
     write_register(ADDRESS_STATUS, 32'h2);
     expect_register(ADDRESS_STATUS, 32'h0000_0101, "STATUS after clearing the width bit");
 
+    // CONTROL writes back to back with core accesses, which still hold the handshake as the write ends
+    for (int round = 0; round < 6; round++) begin
+      apb_transfer burst [$];
+      case (round)
+        0: begin
+          burst.push_back(new_transfer(0, ADDRESS_STATUS, 0));
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h2));
+          burst.push_back(new_transfer(0, ADDRESS_TILES, 0));
+        end
+        1: begin
+          burst.push_back(new_transfer(0, ADDRESS_ERRORS, 0));
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h1));
+          burst.push_back(new_transfer(0, ADDRESS_STATUS, 0));
+        end
+        2: begin
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h0));
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h3));
+          burst.push_back(new_transfer(0, ADDRESS_TILES, 0));
+        end
+        3: begin
+          burst.push_back(new_transfer(1, ADDRESS_STATUS, 32'h4));
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h2));
+          burst.push_back(new_transfer(0, ADDRESS_ERRORS, 0));
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h0));
+        end
+        4: begin
+          burst.push_back(new_transfer(0, ADDRESS_TILES, 0));
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h1));
+        end
+        default: begin
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h3));
+          burst.push_back(new_transfer(0, ADDRESS_STATUS, 0));
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h2));
+          burst.push_back(new_transfer(0, ADDRESS_TILES, 0));
+          burst.push_back(new_transfer(0, ADDRESS_ERRORS, 0));
+          burst.push_back(new_transfer(1, ADDRESS_CONTROL, 32'h1));
+        end
+      endcase
+      apb_burst(burst);
+      expect_core_enable(registers.enable, $sformatf("CONTROL burst %0d", round));
+    end
+    expect_quiet_registers(4'b0001, "after the CONTROL bursts");
+
+    // the same with descriptors offered, which must stop within CONTROL_SETTLE
+    desc_gap_percent = 80;
+    queue_surface(150, 8, 8, 50, 0);
+    wait_cycles(30);
+    burst_control(ADDRESS_STATUS, 32'h0);
+    wait_cycles(200);
+    if (offer_queue.size() == 0)
+      fail("bench: every descriptor taken before CONTROL.enable cleared");
+    burst_control(ADDRESS_ERRORS, 32'h1);
+    wait_drained("after the CONTROL bursts in traffic");
+    desc_gap_percent = 0;
+    expect_quiet_registers(4'b0001, "after the CONTROL bursts in traffic");
+
     // idle bit while blend stalls
     ready_mode = READY_LOW;
     t = new_tile(0, 0, 1);
@@ -1666,6 +1747,14 @@ module color_decoder_tb;
     wait_drained("held tile");
     write_register(ADDRESS_STATUS, 32'h1);
     expect_quiet_registers(4'b0, "at the end");
+  endtask
+
+  // a core read, then a CONTROL write in the next pclk cycle
+  task automatic burst_control(bit [11:0] address, bit [31:0] control);
+    apb_transfer burst [$];
+    burst.push_back(new_transfer(0, address, 0));
+    burst.push_back(new_transfer(1, ADDRESS_CONTROL, control));
+    apb_burst(burst);
   endtask
 
   task automatic run_idle();
