@@ -1281,6 +1281,28 @@ module color_decoder_tb;
     wait_drained("long stalls");
     stop_polling();
     expect_quiet_registers(4'b0, "after the stalls");
+
+    // Keep the ring full for about 200 lines a lane, so that every line passes its lane's store. Two in three
+    // lines of a lane are one-beat with residual widths (overflow), and as 64 lines leave a residue of 1 mod 3,
+    // three passes put both lengths into every store entry.
+    read_lanes();
+    desc_gap_percent = 0;
+    line_gap_percent = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    for (int row = 0; row < 25; row++)
+      for (int column = 0; column < 32; column++) begin
+        tile t;
+        bit one_beat;
+        one_beat = (accepted_log.size() + offer_queue.size()) / lanes % 3 != 2;
+        t = new_tile(column, row, !one_beat);
+        if (one_beat)
+          set_width(t, $urandom_range(3), $urandom_range(8, 1));
+        offer_queue.push_back(t);
+      end
+    wait_drained("lines through the stores");
+    ready_mode = READY_HIGH;
+    expect_quiet_registers(4'b0100, "after the lines through the stores");
   endtask
 
   // every format error, each followed by tiles that must decode exactly
