@@ -1220,6 +1220,17 @@ module color_decoder_tb;
     generator.above_weight = 70;
     queue_surface(40, 24, 6, 50, 0);
     wait_drained("odd stalls");
+
+    // columns 128 apart, rows interleaved, so that a stored row kept at the wrong word gives a wrong prediction
+    generator.base_weight = 0;
+    generator.left_weight = 0;
+    generator.above_weight = 100;
+    for (int row = 0; row < 4; row++)
+      for (int column = 120; column < 136; column++) begin
+        offer_queue.push_back(new_tile(column, row, pick_two_beats(50)));
+        offer_queue.push_back(new_tile((column + 128) % 256, row, pick_two_beats(50)));
+      end
+    wait_drained("columns 128 apart");
     stop_polling();
     expect_quiet_registers(4'b0, "after the random surfaces");
   endtask
