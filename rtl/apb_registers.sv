@@ -3,6 +3,7 @@ module apb_registers #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        port_reset_n,
 
   input  logic        apb_sel,
   input  logic        apb_enable,
@@ -177,6 +178,6 @@ module apb_registers #(
     end
   end
 
-  assign apb_ready = ready_register && reset_n;
+  assign apb_ready = ready_register && port_reset_n;
 
 endmodule

@@ -47,6 +47,8 @@ module color_decoder #(
 
   logic                  core_reset_n;
   logic                  apb_reset_n;
+  logic [2:0]            core_port_reset_n;
+  logic                  apb_port_reset_n;
   logic                  test_enable;
   logic [GATES-1:0]      gate_work;
   logic [GATES-1:0]      gate_enable;
@@ -115,19 +117,21 @@ module color_decoder #(
   logic                  row_valid;
   logic                  retire;
 
-  // resets
-  reset_synchronizer u_core_reset (
+  // resets, with copies for desc_ready, line_ready and smp_valid
+  reset_synchronizer #(.COPIES(3)) u_core_reset (
     .clock                (clk),
     .reset_n              (rst_n),
     .test_mode            (test_mode),
-    .synchronized_reset_n (core_reset_n)
+    .synchronized_reset_n (core_reset_n),
+    .port_reset_n         (core_port_reset_n)
   );
 
-  reset_synchronizer u_apb_reset (
+  reset_synchronizer #(.COPIES(1)) u_apb_reset (
     .clock                (pclk),
     .reset_n              (presetn),
     .test_mode            (test_mode),
-    .synchronized_reset_n (apb_reset_n)
+    .synchronized_reset_n (apb_reset_n),
+    .port_reset_n         (apb_port_reset_n)
   );
 
   // root clock gates, open while the core is in reset
@@ -161,6 +165,7 @@ module color_decoder #(
   apb_registers #(.LANES(LANES)) u_apb (
     .clock            (pclk),
     .reset_n          (apb_reset_n),
+    .port_reset_n     (apb_port_reset_n),
     .apb_sel          (apb_sel),
     .apb_enable       (apb_enable),
     .apb_write        (apb_write),
@@ -203,6 +208,7 @@ module color_decoder #(
   tile_sequencer #(.LANES(LANES)) u_sequencer (
     .clock               (clk),
     .reset_n             (core_reset_n),
+    .port_reset_n        (core_port_reset_n[0]),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_data           (desc_data),
@@ -228,6 +234,7 @@ module color_decoder #(
   line_ingress #(.LANES(LANES)) u_ingress (
     .clock               (gated_clock[INGRESS_GATE]),
     .reset_n             (core_reset_n),
+    .port_reset_n        (core_port_reset_n[1]),
     .line_valid          (line_valid),
     .line_ready          (line_ready),
     .line_data           (line_data),
@@ -324,6 +331,7 @@ module color_decoder #(
   sample_egress #(.LANES(LANES)) u_egress (
     .clock                (gated_clock[EGRESS_GATE]),
     .reset_n              (core_reset_n),
+    .port_reset_n         (core_port_reset_n[2]),
     .lane_row_ready       (lane_row_ready),
     .lane_row_data        (lane_row_data),
     .lane_row_pixel_valid (lane_row_pixel_valid),

@@ -4,6 +4,7 @@ module line_ingress #(
 ) (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 port_reset_n,
 
   input  logic                 line_valid,
   output logic                 line_ready,
@@ -195,7 +196,7 @@ module line_ingress #(
       ready_register <= !skid_next && descriptors_ahead >= 7'd1;
   end
 
-  assign line_ready = ready_register && reset_n;
+  assign line_ready = ready_register && port_reset_n;
   assign work = line_index != descriptor_count || beat_valid || hold_valid;
 
 endmodule

@@ -4,6 +4,7 @@ module sample_egress #(
 ) (
   input  logic                  clock,
   input  logic                  reset_n,
+  input  logic                  port_reset_n,
 
   input  logic [LANES-1:0]      lane_row_ready,
   input  logic [1024*LANES-1:0] lane_row_data,
@@ -139,6 +140,6 @@ module sample_egress #(
     end
   end
 
-  assign smp_valid = output_valid && reset_n;
+  assign smp_valid = output_valid && port_reset_n;
 
 endmodule

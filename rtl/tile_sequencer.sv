@@ -4,6 +4,7 @@ module tile_sequencer #(
 ) (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 port_reset_n,
 
   input  logic                 desc_valid,
   output logic                 desc_ready,
@@ -118,7 +119,7 @@ module tile_sequencer #(
       ready_register <= allow && ({1'b0, held} + 8'(ready_register) <= 8'd63 + 8'(retire));
   end
 
-  assign desc_ready = ready_register && reset_n;
+  assign desc_ready = ready_register && port_reset_n;
 
   // head of the dispatch queue, one cycle behind its pointer
   always_ff @(posedge clock) begin
