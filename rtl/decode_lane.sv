@@ -102,6 +102,7 @@ module decode_lane (
   logic          second_used;
   logic [15:0]   second_widths;
   logic [14:0]   second_offsets;
+  logic [79:0]   second_signs;
   logic [2:0]    second_errors;
   logic          second_top_row;
   logic [3:0]    second_slots;
@@ -130,6 +131,11 @@ module decode_lane (
   logic [1:0]    slots_used;
   logic [7:0]    slot_mask [2];
   logic [15:0]   slot_tag [2];
+
+  // one-hot mark of a channel's sign bit in the slot, none for a width of 0
+  function automatic logic [31:0] sign_bit(input logic [4:0] offset, input logic [3:0] width);
+    return width == 4'd0 ? 32'd0 : 32'd1 << (offset + 5'(width) - 5'd1);
+  endfunction
 
   // line store
   line_store u_store (
@@ -305,6 +311,11 @@ module decode_lane (
       second_used <= first_used;
       second_widths <= first_widths;
       second_offsets <= first_offsets;
+      // a used tile's sign bits lie within bits 7:0 (R), 15:0 (G) and 23:0 (B)
+      second_signs[7:0] <= 8'(sign_bit(5'd0, first_widths[3:0]));
+      second_signs[23:8] <= 16'(sign_bit(first_offsets[4:0], first_widths[7:4]));
+      second_signs[47:24] <= 24'(sign_bit(first_offsets[9:5], first_widths[11:8]));
+      second_signs[79:48] <= sign_bit(first_offsets[14:10], first_widths[15:12]);
       second_errors <= first_errors;
       second_top_row <= first_top_row;
       second_base <= line[511:256];
@@ -329,6 +340,7 @@ module decode_lane (
     .second_valid (second_valid),
     .widths       (second_widths),
     .offsets      (second_offsets),
+    .signs        (second_signs),
     .slots        (second_slots),
     .used         (second_used),
     .residual     (residual)

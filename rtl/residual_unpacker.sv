@@ -12,6 +12,7 @@ module residual_unpacker (
   input  logic         second_valid,
   input  logic [15:0]  widths,
   input  logic [14:0]  offsets,
+  input  logic [79:0]  signs,
   input  logic [3:0]   slots,
   input  logic         used,
   output logic [255:0] residual
@@ -42,8 +43,11 @@ module residual_unpacker (
     return position[0] ? level1[32:1] : level1[31:0];
   endfunction
 
-  // one channel, bits[position +: width] sign-extended to 8 bits
-  function automatic logic [7:0] channel_at(input logic [31:0] bits, input logic [4:0] position, input logic [3:0] width);
+  // one channel, bits[position +: width] sign-extended to 8 bits. The sign
+  // bit comes from the slot through the tile's one-hot mark rather than from
+  // the shifted value, which keeps the two selects side by side.
+  function automatic logic [7:0] channel_at(input logic [31:0] bits, input logic [4:0] position, input logic [3:0] width,
+                                            input logic [31:0] sign_mark);
     logic [22:0] level4;
     logic [14:0] level3;
     logic [10:0] level2;
@@ -57,7 +61,7 @@ module residual_unpacker (
     level1 = position[1] ? level2[10:2] : level2[8:0];
     value = position[0] ? level1[8:1] : level1[7:0];
     keep = 8'(9'h1ff >> (4'd9 - width));
-    sign = width != 4'd0 && value[3'(width - 4'd1)];
+    sign = |(bits & sign_mark);
     return (value & keep) | (sign ? ~keep : 8'd0);
   endfunction
 
@@ -78,13 +82,15 @@ module residual_unpacker (
     end
   end
 
-  // slots past the pixel's count and tiles with unused residuals give zero
+  // slots past the pixel's count and tiles with unused residuals give zero.
+  // In a used tile every width is 8 or less, so G starts within bits 8:0 of
+  // the slot, and its shift is cut to those bits.
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      split[32 * slot +: 8] = channel_at(slot_bits[slot], 5'd0, widths[3:0]);
-      split[32 * slot + 8 +: 8] = channel_at(slot_bits[slot], offsets[4:0], widths[7:4]);
-      split[32 * slot + 16 +: 8] = channel_at(slot_bits[slot], offsets[9:5], widths[11:8]);
-      split[32 * slot + 24 +: 8] = channel_at(slot_bits[slot], offsets[14:10], widths[15:12]);
+      split[32 * slot +: 8] = channel_at(slot_bits[slot], 5'd0, widths[3:0], 32'(signs[7:0]));
+      split[32 * slot + 8 +: 8] = channel_at(slot_bits[slot], {1'b0, offsets[3:0]}, widths[7:4], 32'(signs[23:8]));
+      split[32 * slot + 16 +: 8] = channel_at(slot_bits[slot], offsets[9:5], widths[11:8], 32'(signs[47:24]));
+      split[32 * slot + 24 +: 8] = channel_at(slot_bits[slot], offsets[14:10], widths[15:12], signs[79:48]);
       if (!used || 4'(slot) >= slots)
         split[32 * slot +: 32] = '0;
     end
