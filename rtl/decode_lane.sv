@@ -78,7 +78,7 @@ module decode_lane (
   logic          header_width_error;
   logic [6:0]    header_slots;
   logic [14:0]   header_offsets;
-  logic [11:0]   tile_bits;
+  logic [6:0]    slot_limit;
   logic          tile_overflow;
   logic          tile_used;
 
@@ -92,7 +92,8 @@ module decode_lane (
   logic [14:0]   first_offsets;
   logic [2:0]    first_errors;
   logic          first_top_row;
-  logic [2:0]    step_count;
+  logic [8:0]    start_step;
+  logic [8:0]    next_step;
   logic [8:0]    step;
   logic [23:0]   pointers;
 
@@ -243,9 +244,18 @@ module decode_lane (
     header_offsets[14:10] <= 5'(next_header[43:40]) + 5'(next_header[47:44]) + 5'(next_header[51:48]);
   end
 
-  // residuals are used only if every width fits and the field holds them all
-  assign tile_bits = 12'(header_width) * 12'(header_slots);
-  assign tile_overflow = !header_width_error && (buffer_has_beat1[next_buffer] ? tile_bits > 12'd512 : header_width != 6'd0);
+  // residuals are used only if every width fits and the field holds them all.
+  // W x slots > 512 is tested as slots > 512 / W, a small table beside the
+  // compare rather than a multiplier ahead of it.
+  always_comb begin
+    slot_limit = 7'd64;
+    for (int width = 9; width < 64; width++) begin
+      if (header_width == 6'(width))
+        slot_limit = 7'(512 / width);
+    end
+  end
+
+  assign tile_overflow = !header_width_error && (buffer_has_beat1[next_buffer] ? header_slots > slot_limit : header_width != 6'd0);
   assign tile_used = !header_width_error && !tile_overflow;
 
   // first stage
@@ -275,14 +285,16 @@ module decode_lane (
     end
   end
 
-  // W x n of the pixel in the first stage steps the slot offsets
-  assign step_count = start ? next_header[2:0] : line[3 * (first_pixel + 3'd1) +: 3];
+  // W x n of the pixel in the first stage steps the slot offsets. Both
+  // products are formed side by side, so that start only picks one.
+  assign start_step = 9'(header_width) * (9'(next_header[2:0]) + 9'd1);
+  assign next_step = 9'(first_width) * (9'(line[3 * (first_pixel + 3'd1) +: 3]) + 9'd1);
 
   always_ff @(posedge clock) begin
     if (start)
-      step <= 9'(header_width) * (9'(step_count) + 9'd1);
+      step <= start_step;
     else if (first_valid)
-      step <= 9'(first_width) * (9'(step_count) + 9'd1);
+      step <= next_step;
   end
 
   plane_transpose u_transpose (
