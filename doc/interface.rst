@@ -324,8 +324,9 @@ is set in the core, and fewer than 64 descriptors are held. A descriptor is held
 until the transfer of its second sample beat.
 
 ``line_ready`` is high only while the line being received belongs to an accepted descriptor.
-The block may also drop it between beats of a line (for one cycle in two while a line is written to
-a lane's line store). The sender must not wait for ``line_ready`` before offering a descriptor.
+The block may also drop it at or between the beats of a line while the line store of the line's lane
+is busy moving an earlier line out (a few cycles at a time). The sender must not wait for
+``line_ready`` before offering a descriptor.
 
 Samples
 -------
