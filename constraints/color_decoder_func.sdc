@@ -42,11 +42,15 @@ set_input_delay {*}$apb_arrival -min 0 $apb_inputs
 set_output_delay {*}$apb_arrival -max 5000 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
-# test ports, south edge, without a budget in this mode
-set_input_delay {*}$core_arrival 0 $core_chain_inputs
-set_output_delay {*}$core_arrival 0 $core_chain_outputs
-set_input_delay {*}$apb_arrival 0 $apb_chain_inputs
-set_output_delay {*}$apb_arrival 0 $apb_chain_outputs
+# test ports, south edge, timed like the adjacent neighbours
+set_input_delay {*}$core_arrival -max 300 $core_chain_inputs
+set_input_delay {*}$core_arrival -min 0 $core_chain_inputs
+set_output_delay {*}$core_arrival -max 300 $core_chain_outputs
+set_output_delay {*}$core_arrival -min 0 $core_chain_outputs
+set_input_delay {*}$apb_arrival -max 300 $apb_chain_inputs
+set_input_delay {*}$apb_arrival -min 0 $apb_chain_inputs
+set_output_delay {*}$apb_arrival -max 300 $apb_chain_outputs
+set_output_delay {*}$apb_arrival -min 0 $apb_chain_outputs
 
 # Scan enable and test mode are static in use and are timed from pclk without delay. Their paths
 # into the core then fall under the crossing bound, which ignores the tree's latency, and those

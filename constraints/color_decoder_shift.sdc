@@ -15,13 +15,14 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 source constraints/color_decoder_common.sdc
 
-# No port has a budget in this mode: every port is timed at its clock's edge.
-set_input_delay {*}$core_arrival 0 $core_inputs
-set_output_delay {*}$core_arrival 0 $core_outputs
-set_input_delay {*}$apb_arrival 0 $apb_inputs
-set_output_delay {*}$apb_arrival 0 $apb_outputs
-set_input_delay {*}$core_arrival 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_arrival 0 $core_chain_inputs
-set_output_delay {*}$core_arrival 0 $core_chain_outputs
-set_input_delay {*}$apb_arrival 0 $apb_chain_inputs
-set_output_delay {*}$apb_arrival 0 $apb_chain_outputs
+# tester budget, 3 ns of the 10 ns shift period on every port
+set shift_budget 3000
+foreach {arrival inputs outputs} [list $core_arrival $core_inputs $core_outputs $apb_arrival $apb_inputs $apb_outputs \
+        $core_arrival $core_chain_inputs $core_chain_outputs $apb_arrival $apb_chain_inputs $apb_chain_outputs] {
+    set_input_delay {*}$arrival -max $shift_budget $inputs
+    set_input_delay {*}$arrival -min 0 $inputs
+    set_output_delay {*}$arrival -max $shift_budget $outputs
+    set_output_delay {*}$arrival -min 0 $outputs
+}
+set_input_delay {*}$core_arrival -max $shift_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en test_mode}]

@@ -77,8 +77,9 @@ The ingress chooses at a line's first beat whether the line goes straight into a
 into a buffer as soon as one is free, 256 bits a cycle, and a one-beat line moves in two rows. The
 store port is single, and its reads go before writes. A stored beat writes its lower 256 bits from the
 pin register and its upper 256 bits from a hold register in the next cycle, and a skid register behind
-the pins keeps a beat that must wait for the port. ``line_ready`` may therefore drop at a line's first
-beat while its lane moves a line from the store.
+the pins keeps a beat that must wait for the port. ``line_ready`` may therefore drop at or between a line's beats
+while its lane moves a line from the store. The ingress sees each lane's store-read flag through a
+register of its own beside the ingress, loaded from the flag's next state.
 
 The ring holds at most 64 descriptors, so a lane holds at most 64 / ``LANES`` lines besides its
 buffers, and the store (64 lines) never fills. Each store line keeps its beat count and length flag
@@ -104,9 +105,10 @@ none stalls once the tile has started, which keeps the anchor store schedule.
        (o_p + W x s, stepped by W x n_p from pixel to pixel)
    * - S + p + 1
      - U2
-     - Channel split by the four widths, sign extension, zero for slots at or past n_p and for a tile
-       whose residuals are unused; fragment pointers; effective predictor, with the base or above
-       operand selected and registered
+     - Channel split by the four widths, sign extension (each channel's sign bit found through a
+       one-hot mark set once a tile), zero for slots at or past n_p and for a tile whose residuals are
+       unused; fragment pointers; effective predictor, with the base or above operand selected and
+       registered
    * - S + p + 2
      - A
      - 2:1 select of the left operand or the registered one, and 32 8-bit adds; the result register
@@ -249,12 +251,19 @@ Clocks, resets and crossings
      - 3% of the period
      - 8 ps
 
+In ``shift`` every port has a tester budget of 3 ns in and out. In ``func`` the scan ports are timed
+like the adjacent descriptor and sample ports, with 300 ps. ``scan_en`` and ``test_mode`` are held by
+case analysis in both modes.
+
 Each reset is asserted asynchronously and released through a ``reset_synchronizer`` of its domain.
 Only the synchronizer flops have an asynchronous clear. The rest of the logic uses the synchronized
 reset synchronously, since no ASAP7 scan flop has an asynchronous reset. ``test_mode`` replaces each
-synchronized reset by its pin. The synchronized resets also gate ``desc_ready``, ``line_ready``,
-``smp_valid`` and ``apb_ready`` after their output registers, so none of them is high at an edge at
-which its reset is asserted.
+synchronized reset by its pin. Each of ``desc_ready``, ``line_ready``, ``smp_valid`` and ``apb_ready``
+is its output register ANDed with a copy of its domain's reset: a flop beside the synchronizer,
+cleared asynchronously by the reset pin and loaded from the synchronized reset. None of these ports is
+high at an edge at which its reset is asserted. The copy releases one edge after the logic's reset,
+whose clear already holds the output register low, and it keeps the port paths short, since the
+synchronized reset itself fans out to about 50,000 flops.
 
 The two domains talk through one four-phase handshake. The ``pclk`` side holds a command (write
 ``CONTROL``, clear ``STATUS`` bits, or read a register) and raises ``request``. The core
