@@ -14,9 +14,9 @@ export BUILD_DIR := $(BUILD)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power_grid scan place clock_tree route picture check-floorplan signoff-early ci clean FORCE
+.PHONY: all synth floorplan power_grid scan place clock_tree route eco final picture check-floorplan signoff-early ci clean FORCE
 
-all: route picture
+all: final picture
 
 # stage inputs
 # A stage is redone when the content of its inputs changes, not their dates: each stage's stamp holds
@@ -31,6 +31,8 @@ inputs_place_global := $(BUILD)/scan/$(DESIGN_TOP).odb flow/kit.tcl flow/padding
 inputs_place_detail := $(BUILD)/place_global/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/detail_place.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_clock_tree := $(BUILD)/place_detail/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/clock_tree.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_route := $(BUILD)/clock_tree/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/route.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
+inputs_eco := $(BUILD)/route/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/eco.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
+inputs_final := $(BUILD)/eco/$(DESIGN_TOP).def flow/stream_gds.py
 inputs_picture := $(BUILD)/place_detail/$(DESIGN_TOP).def flow/picture.tcl
 
 $(BUILD)/%/inputs.sha256: FORCE
@@ -45,6 +47,8 @@ $(BUILD)/place_global/inputs.sha256: $(BUILD)/scan/$(DESIGN_TOP).odb
 $(BUILD)/place_detail/inputs.sha256: $(BUILD)/place_global/$(DESIGN_TOP).odb
 $(BUILD)/clock_tree/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).odb
 $(BUILD)/route/inputs.sha256: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).odb
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).def
 
 # synthesis
@@ -84,6 +88,23 @@ route: $(BUILD)/route/$(DESIGN_TOP).odb
 $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/route/$(DESIGN_TOP).def &: $(BUILD)/route/inputs.sha256
 	$(layout) $(call run_pnr,route,flow/route.tcl)
 
+# last hold and setup misses, on the routed database
+eco: $(BUILD)/eco/$(DESIGN_TOP).odb
+$(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).def $(BUILD)/eco/$(DESIGN_TOP).v &: $(BUILD)/eco/inputs.sha256
+	$(layout) $(call run_pnr,eco,flow/eco.tcl)
+
+# hand-off layout: the ECO's database as DEF and GDS
+kit_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+kit_gds := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+final: $(BUILD)/final/$(DESIGN_TOP).gds
+$(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).def &: $(BUILD)/final/inputs.sha256
+	cp $(BUILD)/eco/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).def
+	klayout -zz -r flow/stream_gds.py -rd design=$(BUILD)/final/$(DESIGN_TOP).def -rd out=$@ \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(kit_lefs)" -rd gds="$(kit_gds)" \
+	    > $(BUILD)/final/stream.log 2>&1 || { tail -20 $(BUILD)/final/stream.log; exit 1; }
+
 # picture of the placed design
 picture: $(BUILD)/picture/$(DESIGN_TOP).png
 $(BUILD)/picture/$(DESIGN_TOP).png: $(BUILD)/picture/inputs.sha256
@@ -98,10 +119,10 @@ check-floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).def $(BUILD)/place_detail/$(DE
 	done
 
 signoff-early: $(BUILD)/place_detail/$(DESIGN_TOP).def
-	signoff run signoff/$(DESIGN_TOP).toml --early $<
+	signoff run signoff/$(DESIGN_TOP).toml --early $< -j 8
 
-ci: route check-floorplan signoff-early
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+ci: eco check-floorplan signoff-early
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 clean:
 	rm -rf $(BUILD)

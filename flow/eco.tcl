@@ -1,0 +1,91 @@
+source [file dirname [info script]]/kit.tcl
+
+read_db $build/route/$top.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# the layout program's own settings
+if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+}
+set clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/padding.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# timing from the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/route.spef
+read_spef -corner slow $build/eco/route.spef
+read_spef -corner fast $build/eco/route.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The last hold misses sit on scan and port paths after routing. Delay cells go beside the
+# failing pins, and only the nets that they touch are routed again.
+unset_dont_use {HB*_ASAP7_75t_*}
+remove_fillers
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 3
+repair_timing -setup
+detailed_placement
+
+# Nets of new or moved cells lose their wires, so that the router draws them again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/eco/drc.rpt
+
+# fill again
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $build/eco/$top.odb
+write_def $build/eco/$top.def
+write_verilog $build/eco/$top.v
+
+# reports
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/$top.spef
+read_spef -corner slow $build/eco/$top.spef
+read_spef -corner fast $build/eco/$top.spef
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end > $build/eco/endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
