@@ -1,4 +1,4 @@
-FINAL_STAGE ?= route
+FINAL_STAGE ?= eco
 FINAL_NETLIST ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN_TOP).v
 FINAL_DEF ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN_TOP).def
 SCAN_REPORT ?= $(BUILD)/place_global/scan_chains.rpt

@@ -1,4 +1,4 @@
-include = "signoff/color_decoder.limits.toml"
+include = ["signoff/color_decoder.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 

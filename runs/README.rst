@@ -1,0 +1,119 @@
+Runs
+====
+
+Each row is one run of the flow at full size (LANES = 4), at the commit named. Timing is the layout
+program's own analysis at SS with 5% derates, the clock uncertainty and, from the clock tree on,
+propagated clocks. WNS and TNS are setup, in ps and ns. Hold is the worst hold slack in ps. Overflow is
+the global router's, and DRC the detailed router's count. Area is standard-cell area over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 9 9 8 9 8 13 10
+
+   * - Run
+     - Stage
+     - Commit
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - synth-1
+     - synthesis
+     - ebf9313
+     - -221
+     - -113.9
+     -
+     -
+     -
+     - 45,106 um2
+     - 132,711
+   * - place-1
+     - detailed placement
+     - c17ef98
+     - -158.1
+     - -442.7
+     -
+     - none
+     -
+     - 69%
+     -
+   * - place-2
+     - detailed placement
+     - 40c07ee
+     - -34.9
+     - -1.08
+     -
+     - none
+     -
+     - 69%
+     - 132,845
+   * - route-1
+     - detailed routing
+     - af1743e
+     - -9.5
+     - -0.24
+     - -15.5
+     - none
+     - 0
+     - 73%
+     -
+   * - synth-2
+     - synthesis
+     - d40476b
+     - -94
+     -
+     -
+     -
+     -
+     - 47,741 um2
+     - 150,100
+   * - place-3
+     - detailed placement
+     - d40476b
+     - +31.5
+     - 0
+     -
+     - none
+     -
+     - 69%
+     -
+   * - cts-3
+     - clock tree
+     - d40476b
+     - -27.1
+     - -2.24
+     - +5.0
+     -
+     -
+     - 73%
+     -
+   * - route-3
+     - detailed routing
+     - d40476b
+     - +26.2
+     - 0
+     - -5.0
+     - none
+     - 0
+     - 74%
+     -
+   * - eco-3
+     - routed ECO
+     - d40476b
+     - +26.2
+     - 0
+     - +5.4
+     - none
+     - 0
+     - 75%
+     -
+
+Synthesis rows give the synthesis program's own estimate of the miss, before placement. The records
+below describe the runs that decided something.
+
+- `synthesis-size.rst`: the first synthesis and the decision on ``LANES``
+- `placement-timing.rst`: placed timing from -158 ps to +31.5 ps
+- `routed-eco.rst`: the first routed run with its ECO
