@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power_grid scan place clock_tree route eco final picture check-floorplan signoff-early ci clean FORCE
+.PHONY: all synth floorplan power_grid scan place clock_tree route eco final picture check-floorplan signoff-early ci signoff clean FORCE
 
 all: final picture
 
@@ -123,6 +123,16 @@ signoff-early: $(BUILD)/place_detail/$(DESIGN_TOP).def
 
 ci: eco check-floorplan signoff-early
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+
+# sign-off: bump feed points from the final layout, the sign-off command, then the project's own
+# checks, which run even when the command fails so that every miss is seen
+signoff/power_sources.toml: $(BUILD)/final/$(DESIGN_TOP).def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $@
+
+signoff: final picture signoff/power_sources.toml
+	signoff run signoff/$(DESIGN_TOP).toml -j 3; status=$$?; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
