@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power_grid scan place clock_tree route eco final picture check-floorplan signoff-early ci signoff clean FORCE
+.PHONY: all synth floorplan power_grid scan place clock_tree route eco final picture check-floorplan check-layout signoff-early ci signoff clean FORCE
 
 all: final picture
 
@@ -121,7 +121,11 @@ check-floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).def $(BUILD)/place_detail/$(DE
 signoff-early: $(BUILD)/place_detail/$(DESIGN_TOP).def
 	signoff run signoff/$(DESIGN_TOP).toml --early $< -j 8
 
-ci: eco check-floorplan signoff-early
+# negative slack, router markers and unrouted nets of the last layout stage, unless signoff/pending lists them
+check-layout: $(BUILD)/eco/$(DESIGN_TOP).odb
+	python3 scripts/check_layout.py $(BUILD)/eco
+
+ci: check-layout check-floorplan signoff-early
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 # sign-off: bump feed points from the final layout, the sign-off command, then the project's own

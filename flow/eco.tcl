@@ -12,6 +12,7 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/padding.tcl
+set_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # timing from the routed wires
@@ -89,3 +90,19 @@ report_tns -min -digits 1
 report_design_area
 report_checks -path_delay max -group_path_count 20 -format end > $build/eco/endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
+
+# summary for the layout gate: slack, router markers and nets without wires
+report_worst_slack -max -digits 1 > $build/eco/setup.rpt
+report_worst_slack -min -digits 1 > $build/eco/hold.rpt
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set summary [open $build/eco/unrouted.rpt w]
+puts $summary "unrouted nets $unrouted"
+close $summary

@@ -24,10 +24,10 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; in functional use scan_en is 0"
+reason = "scan chains are stitched after placement, and the layout joins the test enable of the clock gates that synthesis inferred to scan_en or test_mode; in functional use both are 0"
 
 [power]
 workload = "test=workload"
