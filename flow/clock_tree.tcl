@@ -15,6 +15,16 @@ source [file dirname [info script]]/padding.tcl
 # leaf nets take the signal layers.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# Clock gates take the buffers' threshold. Synthesis and the gate copies mix RVT, LVT and SLVT
+# gates in the tree, and their delays scale apart between SS and FF, which the tree cannot balance
+# at both corners.
+set_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(ICGx\w+_ASAP7_75t)_(R|L)$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_SL]
+    }
+}
+
 # SLVT buffers keep the insertion delay near 330 ps, so that the 5% derates split the registers'
 # arrivals less.
 clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 \

@@ -12,6 +12,7 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/padding.tcl
+set_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
 
 # Signals route on M2 to M7, clock trunks on M6 and M7; M8 and M9 carry only the supplies.
 set_routing_layers -signal M2-M7 -clock M6-M7
