@@ -4,3 +4,9 @@ set_opt_config -area_per_period 10
 # Clock trees: skew held to 30 ps, and clock gates copied towards their registers, so that each
 # copy's clock arrives close to theirs and its enable keeps most of the period.
 set tree_options {-max_skew 30 -clone_clock_gates}
+
+# Routing: the trunk nets keep to M6 and M7 up to their via stacks. The clock layer range alone
+# let the router reach some stacks through short runs on M2 to M5.
+proc keep_trunk_layers {nets} {
+    set_net_routing -layers M6-M7 $nets
+}
