@@ -196,7 +196,7 @@ for port_name in CLOCK_PORTS:
             master_name = inst.getMaster().getName()
             if CLOCK_BUFFER.match(master_name):
                 output = next(term for term in inst.getITerms() if term.isOutputSignal())
-            elif master_name.startswith("ICG") and ROOT_GATE.search(inst.getName()) and port_name == "clk":
+            elif master_name.startswith("ICG") and ROOT_GATE.search(inst.getName().replace("\\", "")) and port_name == "clk":
                 output = inst.findITerm("GCLK")
             else:
                 trunk = False
