@@ -328,6 +328,11 @@ ingress registers at the pins. The anchor store takes the north and south ends o
 and the anchor reconstruction and crossbars of all lanes fill the space between them. The egress
 strip runs along the east edge.
 
+The RTL is frozen at the synthesis of 150,100 cells and 47,741 um2 of cell and macro area (22,472 um2
+of it in the 24 macros). At 62% utilization and an aspect of 1.3 this gives a core of 244.51 x
+317.79 um inside a die of 248.832 x 322.110 um. A later RTL change needs a reason from a report, a
+review or a failing test.
+
 Every macro faces its pins (west edge, M4) into a channel of at least 8 um shared by a mirrored pair,
 and the channel holds the hold buffers of the SRAM inputs. Pins sit on M4 on the west and east edges
 and on M5 on the north and south edges. Signals route on M1 to M7 and power on M8 and M9.

@@ -4,11 +4,66 @@
 It takes a tile descriptor from the render-backend front end and the tile's compressed line from the
 cache crossbar, and sends the 64 decoded samples of each 4x2-pixel tile to blend, at one tile every two
 cycles with four decode lanes. The block is implemented on ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C) with
-24 SRAM macros, as one flat level.
+24 SRAM macros, as one flat level of 150,100 synthesized cells.
 
 ![placed layout](runs/layout.png)
 
-STATUS_TABLE
+**The design is not signed off.** The flow reaches a routed, DRC-clean database with a GDS, and the RTL
+is frozen, but no whole run of the sign-off command has finished: the one started on this layout was
+stopped by the kernel's out-of-memory killer after 55 minutes, and several targets miss. Every miss
+is listed in `signoff/pending`.
+
+## Targets and results
+
+Figures come from the layout built at commit 48d5f1a (run eco-3 in [runs/](runs/README.rst)) and from
+the bench at the same commit. The RTL has not changed since 7047735.
+
+| Target | Limit | Measured | Source | State |
+| --- | --- | --- | --- | --- |
+| Setup, `func` and `shift`, SS | 0 ps or more | SETUP_FIG | sign-off slack check, eco-3 | SETUP_STATE |
+| Hold, both modes, SS and FF | 0 ps or more | HOLD_FIG | sign-off slack check, eco-3 | HOLD_STATE |
+| Core clock skew | 60 ps or less | 84.4 ps SS, 48.4 ps FF | `scripts/clock_skew.tcl`, eco-3 | open |
+| Port-register spread | 30 ps or less | 50.4 ps SS, 31.8 ps FF | `scripts/clock_skew.tcl`, eco-3 | open |
+| Idle standard-cell power | 15% of sustained or less | 2.78% (3.35 of 120.3 mW, TT) | `scripts/idle_power.tcl`, eco-3 | met |
+| SLVT share | 35% of cells or less | 18.56% | `scripts/slvt_share.py`, eco-3 | met |
+| Static IR drop, each rail | 3% or less | not measured | sign-off ir did not run | open |
+| Reserved M6 and M7 tracks | no block shape | 0 shapes | rule report, eco-3 | met |
+| Clock trunks on M6 and M7 | all trunk wire | 2 pieces off (1.41 and 1.21 um) | rule report, eco-3 | open |
+| Padding | one site beside every listed cell | 0 misses | rule report, eco-3 | met |
+| Samples a cycle, LANES = 4 | 31.9 or more | 31.948 | bench `workload` | met |
+| First pixel latency | 14 cycles or less | 13 | bench `latency` | met |
+| Scan shift, 16 chains | every chain | 16 of 16 pass | `scripts/scan_shift.py`, eco-3 | met |
+| No unknown control output after reset | none | none, RTL and netlist | four-state reset run | met |
+| Equivalence, final netlist to RTL | proved | proved | sign-off equiv and rtl, eco-3 | met |
+| Cells | about 80,000 | 150,100 | synthesis, synth-2 | missed |
+
+
+## What is closed and what is open
+
+Closed: the specification and reference model, the RTL (frozen, see below), the self-checking bench
+with twelve runs that all pass (coverage 100% of lines and 99.7% of branches; mutants 30 of 30 and 19
+of 20 in control logic), the layout flow from synthesis to a routed ECO database with no router
+violations, the GDS, scan with 16 chains, the constraints of both modes, and the equivalence of the
+final netlist to the RTL.
+
+Open, each with its figure in `signoff/pending`:
+
+- No whole sign-off run has finished. The run on eco-3 passed lock, size, design, structure,
+  placement, grid, crossings, bench and coverage, and was then killed for lack of memory. Gate
+  simulation, power, IR drop, DRC, LVS and the routing check have not been judged.
+- The cell count is 150,100 against the planned 80,000, because the storage that the full rate needs
+  (three 1,024-bit line buffers and four 1,024-bit rows a lane) is about twice the plan's estimate.
+  This size is also what exhausts the machine's memory at sign-off. The planned remedy is to harden
+  the lane as its own partition, so that the top and the lane are signed off apart.
+- Clock skew and port-register spread miss on eco-3. The clock-gate threshold fix and the trunk
+  routing rule at commit 300f61e bring them to 54.7 and 27.5 ps at SS on a trial layout, which has not
+  been through sign-off.
+
+RTL freeze: the RTL is frozen at commit 7047735, with 150,100 cells and 47,741 um2 of cell and macro
+area after synthesis. At 62% utilization and an aspect of 1.3 the core is 244.51 x 317.79 um and the
+die 248.832 x 322.110 um (80,150 um2). Later RTL changes need a reason from a report, a review or a
+failing test.
+
 
 ## Documents
 
@@ -16,8 +71,15 @@ STATUS_TABLE
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers and resets, as the testbench sees them
 - [doc/integration.rst](doc/integration.rst): integration notes for the GPU top level
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each
-- [runs/](runs/): the table of runs and a record of each run that decided something
+- [runs/](runs/README.rst): the table of runs and a record of each run that decided something
 - [tools/README.rst](tools/README.rst): the synthesis, layout, simulation and equivalence programs and which step each runs
+
+## Building
+
+`make` builds the layout from synthesis to the ECO stage and the GDS in `build/color_decoder/`.
+`make signoff` adds the bump feed points, the sign-off command and the project's own checks
+(`make checks`: scan shift, four-state reset, clock skew, SLVT share, idle power and the rule report).
+A stage is redone when the content of its inputs changes.
 
 ## Test command
 
@@ -25,12 +87,13 @@ STATUS_TABLE
 make ci
 ```
 
-`.ci/run` calls it. It runs the sign-off command's lock, design and bench checks and the mutants, the
-flow at full size through detailed placement, the sign-off command's early check on the placed design,
-and the floorplan and scan check.
+`.ci/run` calls it. It runs the flow at full size through detailed routing and the ECO stage, fails on
+negative slack, router markers or unrouted nets that `signoff/pending` does not list, runs the
+floorplan and scan check and the sign-off command's early check on the placed design, and then the
+command's lock, design, bench, coverage and mutant checks.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator and KLayout,
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis, layout, simulation and
-equivalence programs named in [tools/README.rst](tools/README.rst).
+The project needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator, KLayout and
+Python 3, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis, layout,
+simulation and equivalence programs named in [tools/README.rst](tools/README.rst).
