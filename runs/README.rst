@@ -110,6 +110,16 @@ the global router's, and DRC the detailed router's count. Area is standard-cell 
      - 0
      - 75%
      -
+   * - eco-4
+     - routed ECO
+     - 1bf21a3
+     - +22.5
+     - 0
+     - +5.2
+     - none
+     - 0
+     - 75%
+     -
 
 Synthesis rows give the synthesis program's own estimate of the miss, before placement. The records
 below describe the runs that decided something.
@@ -117,3 +127,5 @@ below describe the runs that decided something.
 - `synthesis-size.rst`: the first synthesis and the decision on ``LANES``
 - `placement-timing.rst`: placed timing from -158 ps to +31.5 ps
 - `routed-eco.rst`: the first routed run with its ECO
+- `clock-tree.rst`: clock skew, port-register spread and trunk layers from eco-3 to eco-4
+- `signoff-eco3.rst`: the sign-off runs on eco-3

@@ -291,4 +291,7 @@ lines.append(verdict)
 with open(args.report, "w") as file:
     file.write("\n".join(lines) + "\n")
 print("\n".join(lines))
-sys.exit(1 if failures else 0)
+
+# openroad's Python takes sys.exit(0) for an error, so a pass simply ends
+if failures:
+    sys.exit(1)

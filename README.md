@@ -15,28 +15,29 @@ is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the layout built at commit 48d5f1a (run eco-3 in [runs/](runs/README.rst)) and from
-the bench at the same commit. The RTL has not changed since 7047735.
+Runs are those of [runs/](runs/README.rst). Eco-3 is the layout of commit 48d5f1a, on which the
+sign-off command ran. Eco-4 is the layout of commit 1bf21a3, which `make` builds now, with the clock
+tree changes of 300f61e; it has been through the project's own checks but not through the sign-off
+command. The RTL has not changed since 7047735.
 
-| Target | Limit | Measured | Source | State |
+| Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup, `func` and `shift`, SS | 0 ps or more | SETUP_FIG | sign-off slack check, eco-3 | SETUP_STATE |
-| Hold, both modes, SS and FF | 0 ps or more | HOLD_FIG | sign-off slack check, eco-3 | HOLD_STATE |
-| Core clock skew | 60 ps or less | 84.4 ps SS, 48.4 ps FF | `scripts/clock_skew.tcl`, eco-3 | open |
-| Port-register spread | 30 ps or less | 50.4 ps SS, 31.8 ps FF | `scripts/clock_skew.tcl`, eco-3 | open |
+| Setup and hold, `func` and `shift`, SS, TT and FF | 0 or more | met, 42 of 42 slack items | sign-off slack, eco-3 | met |
+| Core clock skew | 60 ps or less | 54.7 ps SS, 34.8 ps FF (eco-3: 84.4, 48.4) | `scripts/clock_skew.tcl`, eco-4 | met on eco-4 |
+| Port-register spread | 30 ps or less | 27.5 ps SS, 15.9 ps FF (eco-3: 50.4, 31.8) | `scripts/clock_skew.tcl`, eco-4 | met on eco-4 |
 | Idle standard-cell power | 15% of sustained or less | 2.78% (3.35 of 120.3 mW, TT) | `scripts/idle_power.tcl`, eco-3 | met |
-| SLVT share | 35% of cells or less | 18.56% | `scripts/slvt_share.py`, eco-3 | met |
+| SLVT share | 35% of cells or less | 14.7% (eco-3: 18.6%) | `scripts/slvt_share.py`, eco-4 | met |
 | Static IR drop, each rail | 3% or less | not measured | sign-off ir did not run | open |
-| Reserved M6 and M7 tracks | no block shape | 0 shapes | rule report, eco-3 | met |
-| Clock trunks on M6 and M7 | all trunk wire | 2 pieces off (1.41 and 1.21 um) | rule report, eco-3 | open |
-| Padding | one site beside every listed cell | 0 misses | rule report, eco-3 | met |
+| Reserved M6 and M7 tracks | no block shape | 0 shapes | rule report, eco-4 | met |
+| Clock trunks on M6 and M7 | all trunk wire | 0 pieces off (eco-3: 2) | rule report, eco-4 | met on eco-4 |
+| Padding | one site beside every listed cell | 0 misses | rule report, eco-4 | met |
 | Samples a cycle, LANES = 4 | 31.9 or more | 31.948 | bench `workload` | met |
 | First pixel latency | 14 cycles or less | 13 | bench `latency` | met |
-| Scan shift, 16 chains | every chain | 16 of 16 pass | `scripts/scan_shift.py`, eco-3 | met |
-| No unknown control output after reset | none | none, RTL and netlist | four-state reset run | met |
-| Equivalence, final netlist to RTL | proved | proved | sign-off equiv and rtl, eco-3 | met |
+| Scan shift, 16 chains | every chain | 16 of 16 | `scripts/scan_shift.py`, eco-3 | met |
+| No unknown control output after reset | none | none, RTL and a routed netlist | four-state reset run, before eco-3 | met |
+| Equivalence of the final netlist | proved | proved to the synthesized netlist and the RTL | sign-off equiv and rtl, eco-3 | met |
+| Port buffers | one at each port | 21 inputs without | sign-off electrical, eco-3 | open |
 | Cells | about 80,000 | 150,100 | synthesis, synth-2 | missed |
-
 
 ## What is closed and what is open
 
@@ -49,15 +50,16 @@ final netlist to the RTL.
 Open, each with its figure in `signoff/pending`:
 
 - No whole sign-off run has finished. The run on eco-3 passed lock, size, design, structure,
-  placement, grid, crossings, bench and coverage, and was then killed for lack of memory. Gate
-  simulation, power, IR drop, DRC, LVS and the routing check have not been judged.
+  placement, grid, crossings, bench and coverage, and was then killed for lack of memory. Separate
+  runs on the same layout then passed equiv, rtl, slack, corners and parasitics, and failed the port
+  buffers of the electrical check. Gate simulation, power, IR drop, DRC, LVS and the routing check
+  have not been judged.
 - The cell count is 150,100 against the planned 80,000, because the storage that the full rate needs
   (three 1,024-bit line buffers and four 1,024-bit rows a lane) is about twice the plan's estimate.
   This size is also what exhausts the machine's memory at sign-off. The planned remedy is to harden
   the lane as its own partition, so that the top and the lane are signed off apart.
-- Clock skew and port-register spread miss on eco-3. The clock-gate threshold fix and the trunk
-  routing rule at commit 300f61e bring them to 54.7 and 27.5 ps at SS on a trial layout, which has not
-  been through sign-off.
+- Eco-4, which closes skew, port-register spread and the trunk rule, has not been through the sign-off
+  command, and the port buffers that the electrical check asks for are not in the flow yet.
 
 RTL freeze: the RTL is frozen at commit 7047735, with 150,100 cells and 47,741 um2 of cell and macro
 area after synthesis. At 62% utilization and an aspect of 1.3 the core is 244.51 x 317.79 um and the
