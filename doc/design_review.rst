@@ -50,7 +50,8 @@ First review
        ``smp_valid`` kept its power-up value.
      - serious
      - Every root clock gate is open while the core reset is asserted.
-     - four-state reset simulation; gate-level bench from random starts
+     - four-state reset run on the RTL and a routed netlist; the sign-off gate simulation from
+       random starts has not run yet
    * - L2
      - A two-beat descriptor with a one-beat line took the next line's first beat as residuals, and
        every later tile decoded from the wrong bits.
@@ -85,24 +86,24 @@ First review
        their 534 pins and hold buffers.
      - serious
      - Mirrored pairs facing a shared channel of at least 8 um.
-     - floorplan check in CI; global route of the macro channels
+     - floorplan check in CI; global route with no overflow
    * - B2
      - A 4:1 select beside each output register put about 2,048 wires across the middle of a 40 um
        egress strip, against about 1,810 usable tracks.
      - serious
      - A two-level 2:1 merge, so about 1,024 wires cross any cut.
-     - global-route congestion map of the egress strip
+     - global route of every layout so far, with no overflow
    * - B3
      - East registers at t and west registers at t + 60 ps meet the skew target but leave the west
        registers 40 ps from the mean, over the sign-off rule.
      - serious
      - Port registers at one depth of gates and buffers from the root, held within 30 ps of each other.
-     - skew script; sign-off clocks check
+     - skew script (27.5 ps at SS on eco-4); sign-off clocks check
    * - B4
      - IR drop fed along every M9 strap read under 1%, where point bumps 50 um apart give about 4.5%.
      - serious
      - The analysis is fed at the package's bumps, and the integration notes state the bump pitch.
-     - sign-off ir with the bump sources
+     - sign-off ir with the bump sources (not yet run)
    * - B5
      - Four lane bands of 70 um and a north row did not fit the 278 um core.
      - minor
@@ -129,7 +130,8 @@ Second review
      - serious
      - At most one tile starts in each even cycle, in descriptor order, and a started tile never
        stalls: it starts only with a free tile slot in its row buffer.
-     - ``latency`` and ``backpressure``: back-to-back one-beat lines with above predictors, odd stalls
+     - ``latency``: one-beat lines for columns 10 and 11 a cycle apart; ``random``: odd-length
+       ``smp_ready`` stalls with above predictors
    * - R2
      - A core reset shorter than a ``pclk`` period is missed by the APB side, no ``CONTROL`` refresh
        follows, and ``desc_ready`` stays low for good.
