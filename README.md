@@ -44,7 +44,8 @@ command. The RTL has not changed since 7047735.
 Closed: the specification and reference model, the RTL (frozen, see below), the self-checking bench
 with twelve runs that all pass (coverage 100% of lines and 99.7% of branches; mutants 30 of 30 and 19
 of 20 in control logic), the layout flow from synthesis to a routed ECO database with no router
-violations, the GDS, scan with 16 chains, the constraints of both modes, and the equivalence of the
+violations, the GDS, scan with 16 chains, the constraints of both modes (the sign-off command's early
+check passes sdc, constrained and exceptions on the placed eco-4 design), and the equivalence of the
 final netlist to the RTL.
 
 Open, each with its figure in `signoff/pending`:
