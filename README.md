@@ -62,6 +62,9 @@ Open, each with its figure in `signoff/pending`:
 - Eco-4, which closes skew, port-register spread and the trunk rule, has not been through the sign-off
   command, and the port buffers that the electrical check asks for are not in the flow yet.
 
+- CI does not yet run the equivalence program on the final netlist; the sign-off command's equiv and
+  rtl checks stand in, run by hand on eco-3.
+
 RTL freeze: the RTL is frozen at commit 7047735, with 150,100 cells and 47,741 um2 of cell and macro
 area after synthesis. At 62% utilization and an aspect of 1.3 the core is 244.51 x 317.79 um and the
 die 248.832 x 322.110 um (80,150 um2). Later RTL changes need a reason from a report, a review or a
