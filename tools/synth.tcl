@@ -26,7 +26,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # enable gates on the wide registers, beside the gates the RTL instantiates
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32 -max_bits 64
 
-synthesize -effort medium
+synthesize -effort medium -stages $out/stages
 
 write_netlist $out/$top.v
 report_design_area
