@@ -62,8 +62,11 @@ Open, each with its figure in `signoff/pending`:
 - Eco-4, which closes skew, port-register spread and the trunk rule, has not been through the sign-off
   command, and the port buffers that the electrical check asks for are not in the flow yet.
 
-- CI does not yet run the equivalence program on the final netlist; the sign-off command's equiv and
-  rtl checks stand in, run by hand on eco-3.
+- The equivalence program's target (`tools/eqcheck.mk`, not yet included by the Makefile or CI) gives
+  no answer on the final netlist within its 900 s budget: the 5,262 clock-gate copies that the tree
+  builder makes are never paired. Without the copies it proves the netlist equal in about 70 s, but
+  the clock-tree stage then misses setup by 11.6 ps. The sign-off command's equiv and rtl checks,
+  which pass on eco-3, stand in.
 
 RTL freeze: the RTL is frozen at commit 7047735, with 150,100 cells and 47,741 um2 of cell and macro
 area after synthesis. At 62% utilization and an aspect of 1.3 the core is 244.51 x 317.79 um and the
