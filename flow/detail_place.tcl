@@ -11,6 +11,37 @@ if {[info exists ::env(PNR_SETTINGS)]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 source [file dirname [info script]]/padding.tcl
 
+# port buffers
+# An input that reaches anything but registers gets one buffer at its pin, so that the top sees a
+# single cell behind every input. Clock inputs are left to the tree builder.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+        continue
+    }
+    set reaches_logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+            set reaches_logic 1
+        }
+    }
+    if {$reaches_logic} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+        incr port_buffers
+    }
+}
+puts "port buffers: $port_buffers"
+
 # Repair buffers the new chain nets and gives scan_en its tree.
 estimate_parasitics -placement
 repair_design
