@@ -4,7 +4,7 @@ EQCHECK_THREADS := 4
 EQCHECK_BUDGET_S := 900
 EQCHECK_MEMORY_GB := 8
 EQCHECK_DIR ?= $(BUILD)/eqcheck
-EQCHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/eco/$(DESIGN_TOP).v) $(BUILD)/route/$(DESIGN_TOP).v)
+EQCHECK_NETLIST ?= $(BUILD)/eco/$(DESIGN_TOP).v
 EQCHECK_STAGES := $(BUILD)/synth/stages
 
 eqcheck_comma := ,

@@ -1,9 +1,9 @@
 # repair prices: at this clock, period is worth more than cell area
 set_opt_config -area_per_period 10
 
-# Clock trees: skew held to 30 ps, and clock gates copied towards their registers, so that each
-# copy's clock arrives close to theirs and its enable keeps most of the period.
-set tree_options {-max_skew 30 -clone_clock_gates}
+# Clock trees: skew held to 30 ps. The root gates stay whole beside the root. Copies of them
+# towards their registers were never paired by the equivalence check, and cost setup after routing.
+set tree_options {-max_skew 30}
 
 # Routing: the trunk nets keep to M6 and M7 up to their via stacks. The clock layer range alone
 # let the router reach some stacks through short runs on M2 to M5.
