@@ -8,6 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 export DESIGN_TOP THREADS PLATFORM_DIR SDC_FILE RTL_FILES
 export BUILD_DIR := $(BUILD)
@@ -119,22 +120,26 @@ check-floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).def $(BUILD)/place_detail/$(DE
 	done
 
 signoff-early: $(BUILD)/place_detail/$(DESIGN_TOP).def
-	signoff run signoff/$(DESIGN_TOP).toml --early $< -j 8
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --early $< -j 8
 
 # negative slack, router markers and unrouted nets of the last layout stage, unless signoff/pending lists them
 check-layout: $(BUILD)/eco/$(DESIGN_TOP).odb
 	python3 scripts/check_layout.py $(BUILD)/eco
 
-ci: check-layout check-floorplan signoff-early
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+ci: check-layout check-floorplan signoff-early eqcheck
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -D layout=eco --only lock,design,bench,coverage,mutants,grid,macros \
+	    --out build/signoff/ci -j 8
 
 # sign-off: bump feed points from the final layout, the sign-off command, then the project's own
 # checks, which run even when the command fails so that every miss is seen
 signoff/power_sources.toml: $(BUILD)/final/$(DESIGN_TOP).def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
+# parallel sign-off jobs, bounded by the memory that this size needs
+SIGNOFF_JOBS := 4
+
 signoff: final picture signoff/power_sources.toml
-	signoff run signoff/$(DESIGN_TOP).toml -j 3; status=$$?; \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS); status=$$?; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

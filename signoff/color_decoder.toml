@@ -2,10 +2,15 @@ include = ["signoff/color_decoder.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# the flow's build folder, and the stage whose DEF is judged (make passes its own)
+[vars]
+build = "build/color_decoder"
+layout = "final"
+
 [files]
-synth = "build/color_decoder/synth/color_decoder.v"
-def = "build/color_decoder/final/color_decoder.def"
-gds = "build/color_decoder/final/color_decoder.gds"
+synth = "$build/synth/color_decoder.v"
+def = "$build/$layout/color_decoder.def"
+gds = "$build/final/color_decoder.gds"
 
 [[mode]]
 name = "func"
