@@ -135,11 +135,13 @@ ci: check-layout check-floorplan signoff-early eqcheck
 signoff/power_sources.toml: $(BUILD)/final/$(DESIGN_TOP).def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
-# parallel sign-off jobs, bounded by the memory that this size needs
-SIGNOFF_JOBS := 4
+# parallel sign-off jobs, bounded by the memory that this size needs; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv
+SIGNOFF_JOBS := 3
+SIGNOFF_FLAGS ?=
 
 signoff: final picture signoff/power_sources.toml
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
