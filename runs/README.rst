@@ -5,6 +5,7 @@ Each row is one run of the flow at full size (LANES = 4), at the commit named. T
 program's own analysis at SS with 5% derates, the clock uncertainty and, from the clock tree on,
 propagated clocks. WNS and TNS are setup, in ps and ns. Hold is the worst hold slack in ps. Overflow is
 the global router's, and DRC the detailed router's count. Area is standard-cell area over the core.
+Cells are those of the synthesized netlist, or of the ECO netlist without fill, decap and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +121,26 @@ the global router's, and DRC the detailed router's count. Area is standard-cell 
      - 0
      - 75%
      -
+   * - eco-5
+     - routed ECO
+     - 686a551
+     - +22.0
+     - 0
+     - +4.9
+     - none
+     - 0
+     - 74%
+     - 206,126
+   * - eco-6
+     - routed ECO
+     - 167d885
+     - +33.6
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 73%
+     - 204,734
 
 Synthesis rows give the synthesis program's own estimate of the miss, before placement. The records
 below describe the runs that decided something.
@@ -129,3 +150,4 @@ below describe the runs that decided something.
 - `routed-eco.rst`: the first routed run with its ECO
 - `clock-tree.rst`: clock skew, port-register spread and trunk layers from eco-3 to eco-4
 - `signoff-eco3.rst`: the sign-off runs on eco-3
+- `gate-copies.rst`: port buffers, root-gate copies against the equivalence check, and skew on eco-5 and eco-6
