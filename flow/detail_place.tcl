@@ -13,7 +13,8 @@ source [file dirname [info script]]/padding.tcl
 
 # port buffers
 # An input that reaches anything but registers gets one buffer at its pin, so that the top sees a
-# single cell behind every input. Clock inputs are left to the tree builder.
+# single cell behind every input. Clock inputs are left to the tree builder. The buffers are kept
+# from later repairs, which removed 13 of the 24 on eco-6.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -40,7 +41,8 @@ foreach bterm [$block getBTerms] {
         incr port_buffers
     }
 }
-puts "port buffers: $port_buffers"
+set_dont_touch [get_cells -quiet port_buffer_*]
+puts "port buffers: $port_buffers, [llength [get_cells -quiet port_buffer_*]] kept from repair"
 
 # Repair buffers the new chain nets and gives scan_en its tree.
 estimate_parasitics -placement
