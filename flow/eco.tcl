@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin 3
 repair_timing -setup
+
+# A hold buffer drove 0.348 ns of slew at sign-off on eco-6, against the kit's 0.32 ns.
+repair_design -slew_margin 10
 detailed_placement
 
 # Nets of new or moved cells lose their wires, so that the router draws them again.
