@@ -50,8 +50,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.136 -pitch 5.12 -offset $stripe_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.52 -pitch 10.24 -offset $strap_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.52 -pitch 10.24 -offset [expr {$stripe_offset + 2.56}]
+add_pdn_stripe -grid core -layer M8 -width 1.56 -spacing 1.0 -pitch 5.12 -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width 1.56 -spacing 1.0 -pitch 5.12 -offset [expr {$stripe_offset + 2.56}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -64,7 +64,9 @@ pdngen -skip_trim
 
 # stacks from M5 to M8
 # Each stack sits where an M5 stripe crosses an M8 strap of its net, on every midway M6 track under
-# the strap. The M6 and M7 landings are stretched to the layers' least area.
+# the strap. The M6 and M7 landings are stretched to the layers' least area. Only every other strap
+# of a net gets stacks: the straps carry the current across the die, and stacks under all of them
+# took enough of M6 and M7 to cost 34 ps of setup.
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set via56 [$tech findVia VIA56]
@@ -87,6 +89,14 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    set rows [lsort -integer -unique [lmap strap $straps {lindex $strap 1}]]
+    set stacked_rows [lmap {row skipped} $rows {set row}]
+    set stacked_straps {}
+    foreach strap $straps {
+        if {[lindex $strap 1] in $stacked_rows} {
+            lappend stacked_straps $strap
+        }
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach stripe $stripes {
         lassign $stripe stripe_left stripe_bottom stripe_right stripe_top
@@ -94,7 +104,7 @@ foreach net_name {VDD VSS} {
         if {$x eq "" || $x > $stripe_right} {
             error "M5 stripe of $net_name at $stripe_left has no midway M7 track"
         }
-        foreach strap $straps {
+        foreach strap $stacked_straps {
             lassign $strap strap_left strap_bottom strap_right strap_top
             if {$x < $strap_left || $x > $strap_right} {
                 continue
