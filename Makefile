@@ -142,7 +142,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final picture signoff/power_sources.toml
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 clean:
