@@ -34,7 +34,7 @@ inputs_clock_tree := $(BUILD)/place_detail/$(DESIGN_TOP).odb flow/kit.tcl flow/p
 inputs_route := $(BUILD)/clock_tree/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/route.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_eco := $(BUILD)/route/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/eco.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_final := $(BUILD)/eco/$(DESIGN_TOP).def flow/stream_gds.py
-inputs_picture := $(BUILD)/place_detail/$(DESIGN_TOP).def flow/picture.tcl
+inputs_picture := $(BUILD)/eco/$(DESIGN_TOP).def flow/picture.tcl
 
 $(BUILD)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -50,7 +50,7 @@ $(BUILD)/clock_tree/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).odb
 $(BUILD)/route/inputs.sha256: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).odb
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
-$(BUILD)/picture/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).def
+$(BUILD)/picture/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
 
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN_TOP).v
@@ -106,10 +106,10 @@ $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).def &: $(BUILD)/fi
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(kit_lefs)" -rd gds="$(kit_gds)" \
 	    > $(BUILD)/final/stream.log 2>&1 || { tail -20 $(BUILD)/final/stream.log; exit 1; }
 
-# picture of the placed design
+# picture of the routed design
 picture: $(BUILD)/picture/$(DESIGN_TOP).png
 $(BUILD)/picture/$(DESIGN_TOP).png: $(BUILD)/picture/inputs.sha256
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place_detail/$(DESIGN_TOP).def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/eco/$(DESIGN_TOP).def PICTURE=$@ \
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
 

@@ -9,9 +9,14 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
 }
 read_def $::env(PICTURE_DEF)
 
-# macros and the density of the standard cells, without the supply mesh and the reserved tracks
-save_image -resolution 0.4 \
-    -display_option {{Heat Maps/Placement Density} true} \
+# macros, cells and the wires of M2 to M4, without the upper layers, the supply mesh and the reserved
+# tracks, which would cover the rest
+save_image -resolution 0.7 \
+    -display_option {Layers/M5 false} \
+    -display_option {Layers/M6 false} \
+    -display_option {Layers/M7 false} \
+    -display_option {Layers/M8 false} \
+    -display_option {Layers/M9 false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Blockages/Routing false} \
