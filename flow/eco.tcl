@@ -39,6 +39,53 @@ repair_timing -setup
 
 # A hold buffer drove 0.348 ns of slew at sign-off on eco-6, against the kit's 0.32 ns.
 repair_design -slew_margin 10
+
+# port buffers
+# After the repairs, an input that meets anything but a buffer, a delay cell or a register's data
+# input, and an output that a gate other than these or an inverter drives, gets a buffer at its pin:
+# on eco-7 the two handshake outputs that the reset gates after their register, and rst_n, which
+# reaches the asynchronous reset of its synchronizer.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set needs_buffer 0
+    switch [$bterm getIoType] {
+        INPUT {
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                set data_pin [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}}]
+                if {!$data_pin && ![regexp {^(BUF|HB)} [$master getName]]} {
+                    set needs_buffer 1
+                }
+            }
+        }
+        OUTPUT {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                set master [[$driver getInst] getMaster]
+                if {![$master isSequential] && ![regexp {^(BUF|HB|INV)} [$master getName]]} {
+                    set needs_buffer 1
+                }
+            }
+        }
+    }
+    if {$needs_buffer} {
+        puts "eco: port buffer for [$bterm getName]"
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+        incr port_buffers
+    }
+}
+set_dont_touch [get_cells -quiet eco_port_buffer_*]
 detailed_placement
 
 # Nets of new or moved cells lose their wires, so that the router draws them again.
