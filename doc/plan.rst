@@ -299,15 +299,19 @@ Three levels cross besides the handshake, each in a ``bit_synchronizer``:
 Clock gating
 ------------
 
-Root clock gates sit beside the clock root: one for each lane, one for the anchor store, one for the
-ingress and one for the egress. Each closes when its unit has no work, and is open while the core
+There are seven root clock gates: one for each lane, one for the anchor store, one for the ingress
+and one for the egress. The placer puts each beside the unit that it clocks, and the tree builder
+neither moves nor copies them. Each closes when its unit has no work, and is open while the core
 reset is asserted (so that the units behind it see reset), while ``CONTROL.gate_off`` is set, and
 through its test enable in test mode. Synthesis adds enable gates on the wide registers (tile
 buffers, row buffers, the ring). With no descriptor pending only the sequencer, the APB side and the
 trunk up to the root gates toggle.
 
-The port registers (ingress, egress, the descriptor register and the APB registers) hang at one depth
-of gates and buffers from the root, so that their arrivals spread by 30 ps or less at SS and FF.
+The port registers (ingress, egress, the descriptor register and the APB registers) must arrive
+within 30 ps of each other at SS and FF. The tree builder balances every register of the core clock
+together, to 30 ps on placement estimates. After routing, the ingress branch arrives about 30 ps
+before the rest, so this limit and the 60 ps skew target are not met yet (run record "Port
+buffers, clock-gate copies and equivalence"). Gates moved beside the clock root made both worse.
 
 Scan
 ----

@@ -141,6 +141,26 @@ Cells are those of the synthesized netlist, or of the ECO netlist without fill, 
      - 0
      - 73%
      - 204,734
+   * - eco-7
+     - routed ECO
+     - 29f0c36
+     - +17.2
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 73%
+     - 204,770
+   * - eco-8
+     - routed ECO
+     - 9a36d06
+     - +17.2
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 73%
+     - 204,780
 
 Synthesis rows give the synthesis program's own estimate of the miss, before placement. The records
 below describe the runs that decided something.
@@ -151,3 +171,4 @@ below describe the runs that decided something.
 - `clock-tree.rst`: clock skew, port-register spread and trunk layers from eco-3 to eco-4
 - `signoff-eco3.rst`: the sign-off runs on eco-3
 - `gate-copies.rst`: port buffers, root-gate copies against the equivalence check, and skew on eco-5 and eco-6
+- `signoff-eco6.rst`: the first whole sign-off run, on eco-6, and the checks of its fixes on eco-7 and eco-8

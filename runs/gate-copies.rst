@@ -99,6 +99,9 @@ taken back at 76.8 ps) and moving the seven root gates to the core centre before
      - 206,126
      - 204,734
 
-Eco-6 is the layout that the whole sign-off run judges (see `signoff-eco6.rst`). Skew and the
-port-register spread stay open in signoff/pending. A delay on the ingress branch, sized from the
-routed arrivals, is the next step.
+Eco-6 is the layout that the whole sign-off run judges (run record "Sign-off on eco-6"). Skew and
+the port-register spread stay open in signoff/pending. A delay at the root gate of an early branch,
+sized from the routed arrivals, was written for the ECO stage and tried on the eco-7 layout. The
+layout program's own timing put every root-gate branch within 6 ps of the core mean, so it inserted
+nothing, while the project's check with OpenSTA on the same layout read 83.2 ps of skew. The code was
+taken out again. A fix has to work from OpenSTA's arrivals after routing.
