@@ -41,7 +41,7 @@ has not changed since 7047735.
 | First pixel latency | 14 cycles or less | 13 | bench `latency` | met |
 | Scan shift, 16 chains | every chain | 16 of 16 | `scripts/scan_shift.py`, eco-8 | met |
 | No unknown control output after reset | none | none, RTL and the eco-8 netlist | four-state reset run | met |
-| Equivalence of the final netlist | proved | sign-off equiv and rtl, eco-6; `make eqcheck` in 60 s, eco-6 | | met |
+| Equivalence of the final netlist | proved | sign-off equiv and rtl, eco-6; `make eqcheck` in 51 s, eco-8 | | met |
 | Cells | about 80,000 | 150,076 (the sign-off size check allows 160,000) | synthesis | missed |
 
 ## What is closed and what is open
