@@ -91,9 +91,12 @@ ECO stage. The sign-off command ran the checks that they touch, each with its ow
    ir, VDD: 2.20 % (15.4 mV), against 2.88 % on eco-6
    ir, VSS: not reached; the run was stopped after 90 minutes, in its timing audits, to land this work
 
-   eco-8, --only electrical,slack,clocks and --only ir: running when this work landed
+   eco-8, --only electrical,slack,clocks
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   clocks and, in a run of its own, ir: not finished when this work landed
 
-The slew fault is gone on eco-7. Of the port buffers, the two handshake outputs are gated by the
+The slew fault is gone on eco-7, and eco-8 passes the electrical check whole. Of the port buffers, the two handshake outputs are gated by the
 reset after their register, and rst_n reaches the asynchronous reset of its synchronizer; the
 criterion of detailed placement, which looked only at inputs that reach gates, missed them. Eco-8
 buffers them in the ECO stage, after its repairs.

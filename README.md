@@ -11,8 +11,9 @@ cycles with four decode lanes. The block is implemented on ASAP7 at 1.35 GHz (SS
 **The design is not signed off.** The first whole run of the sign-off command finished on the eco-6
 layout (commit 78fbee0, the flow of 167d885) with SIGNOFF FAIL: 26 checks passed, and IR drop and
 the electrical check failed. The flow that `make` builds now, eco-8 (commit 9a36d06), carries a fix
-for each fault that run found. Eco-7 and eco-8 have been through the checks that those fixes touch
-and through the project's own checks, but not through a whole run. Core skew and the port-register
+for each fault that run found, and passes the electrical and slack checks of the command. Eco-8 has
+been through the project's own checks, but not through a whole run, and its VSS drop is not judged
+yet. Core skew and the port-register
 spread miss their limits on every layout so far. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
@@ -25,16 +26,16 @@ has not changed since 7047735.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup and hold, `func` and `shift`, SS, TT and FF | 0 or more | eco-6: setup +21.8 ps, hold +5.6 ps, 42 of 42 items; eco-7: 42 of 42 items | sign-off slack, eco-6 and eco-7 | met |
+| Setup and hold, `func` and `shift`, SS, TT and FF | 0 or more | 42 of 42 items (eco-6: setup +21.8 ps, hold +5.6 ps) | sign-off slack, eco-8 | met |
 | Core clock skew | 60 ps or less | 83.2 ps SS, 51.0 ps FF (eco-6: 62.3, 40.8) | `scripts/clock_skew.tcl`, eco-8 | missed |
 | Port-register spread | 30 ps or less | 43.4 ps SS, 26.5 ps FF (eco-6: 55.6, 34.6) | `scripts/clock_skew.tcl`, eco-8 | missed |
-| Idle standard-cell power | 15% of sustained or less | 1.78% (1.77 of 99.7 mW, TT) | `scripts/idle_power.tcl`, eco-7 | met |
+| Idle standard-cell power | 15% of sustained or less | 1.78% (1.77 of 99.75 mW, TT) | `scripts/idle_power.tcl`, eco-8 | met |
 | SLVT share | 35% of cells or less | 12.8% | `scripts/slvt_share.py`, eco-8 | met |
 | Static IR drop, each rail | 3% or less | eco-6: VDD 2.88%, VSS 4.14%; eco-7: VDD 2.20%, VSS not judged yet | sign-off ir, eco-6 and eco-7 | open |
 | Reserved M6 and M7 tracks | no block shape | 0 shapes | rule report, eco-7 | met |
 | Clock trunks on M6 and M7 | all trunk wire | 0 pieces off | rule report, eco-7 | met |
 | Padding | one site beside every listed cell | 0 misses | rule report, eco-7 | met |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | eco-6: 13 inputs without a buffer, one pin at 0.348 ns of slew; eco-7: slew and capacitance met, 3 ports without a buffer (buffered in eco-8, not judged yet) | sign-off electrical, eco-6 and eco-7 | open |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 13 of 13 items (eco-6: 13 inputs without a buffer and one pin at 0.348 ns of slew) | sign-off electrical, eco-8 | met |
 | DRC | no class beyond a stock block's | none, 165 of 825 windows | sign-off drc, eco-6 | met |
 | LVS | pins and ports on their nets | 7 of 7 | sign-off lvs, eco-6 | met |
 | Samples a cycle, LANES = 4 | 31.9 or more | 31.948 | bench `workload`, sign-off goals, eco-6 | met |
@@ -57,9 +58,8 @@ Open, each with its figure in `signoff/pending`:
 
 - Eco-8 has not been through a whole sign-off run. Its changes against eco-6 (port buffers kept from
   repair and added in the ECO stage, slew repair in the ECO stage, M8 and M9 straps at twice the
-  density) were judged on eco-7 by the checks that they touch, except the VSS drop, which that run
-  had not reached when it was stopped to land this work. The remaining port buffers of eco-8 have not
-  been judged by the command yet.
+  density) pass the command's electrical and slack checks on eco-8. The IR check on eco-8 had not
+  finished when this work landed; on eco-7, with the same grid, VDD read 2.20% against 2.88% before.
 - Core skew (60 ps) and the port-register spread (30 ps). The tree builder balances the core clock
   to 22 to 32 ps on placement estimates, and routing adds 30 to 50 ps, differently on each layout:
   skew was 54.7, 64.6, 62.3 and 83.2 ps on eco-4 to eco-7. Copies of the root gates, root gates beside
