@@ -32,9 +32,9 @@ has not changed since 7047735.
 | Idle standard-cell power | 15% of sustained or less | 1.78% (1.77 of 99.75 mW, TT) | `scripts/idle_power.tcl`, eco-8 | met |
 | SLVT share | 35% of cells or less | 12.8% | `scripts/slvt_share.py`, eco-8 | met |
 | Static IR drop, each rail | 3% or less | eco-6: VDD 2.88%, VSS 4.14%; eco-7: VDD 2.20%, VSS not judged yet | sign-off ir, eco-6 and eco-7 | open |
-| Reserved M6 and M7 tracks | no block shape | 0 shapes | rule report, eco-7 | met |
-| Clock trunks on M6 and M7 | all trunk wire | 0 pieces off | rule report, eco-7 | met |
-| Padding | one site beside every listed cell | 0 misses | rule report, eco-7 | met |
+| Reserved M6 and M7 tracks | no block shape | 0 shapes | rule report, eco-8 | met |
+| Clock trunks on M6 and M7 | all trunk wire | 0 pieces off | rule report, eco-8 | met |
+| Padding | one site beside every listed cell | 0 misses | rule report, eco-8 | met |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 13 of 13 items (eco-6: 13 inputs without a buffer and one pin at 0.348 ns of slew) | sign-off electrical, eco-8 | met |
 | DRC | no class beyond a stock block's | none, 165 of 825 windows | sign-off drc, eco-6 | met |
 | LVS | pins and ports on their nets | 7 of 7 | sign-off lvs, eco-6 | met |
