@@ -94,7 +94,16 @@ ECO stage. The sign-off command ran the checks that they touch, each with its ow
    eco-8, --only electrical,slack,clocks
    PASS  electrical   13 of 13 items passed
    PASS  slack        42 of 42 items passed
-   clocks and, in a run of its own, ir: not finished when this work landed
+   clocks: not finished when this work landed
+
+   eco-8, --only ir
+   ERROR ir           1 of 2 items passed
+         error drop/VSS: power.sources: ['M9', 52.88, 42.0] lies on no wire of VSS
+   ir, VDD: 2.20 % (15.4 mV)
+
+The VSS feed points in signoff/power_sources.toml were those written from eco-6's straps, which eco-7
+moved. They are now written from eco-8's DEF (288 VDD and 234 VSS points, against 180 and 144), but
+the VSS drop has not been judged with them.
 
 The slew fault is gone on eco-7, and eco-8 passes the electrical check whole. Of the port buffers, the two handshake outputs are gated by the
 reset after their register, and rst_n reaches the asynchronous reset of its synchronizer; the

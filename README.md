@@ -31,7 +31,7 @@ has not changed since 7047735.
 | Port-register spread | 30 ps or less | 43.4 ps SS, 26.5 ps FF (eco-6: 55.6, 34.6) | `scripts/clock_skew.tcl`, eco-8 | missed |
 | Idle standard-cell power | 15% of sustained or less | 1.78% (1.77 of 99.75 mW, TT) | `scripts/idle_power.tcl`, eco-8 | met |
 | SLVT share | 35% of cells or less | 12.8% | `scripts/slvt_share.py`, eco-8 | met |
-| Static IR drop, each rail | 3% or less | eco-6: VDD 2.88%, VSS 4.14%; eco-7: VDD 2.20%, VSS not judged yet | sign-off ir, eco-6 and eco-7 | open |
+| Static IR drop, each rail | 3% or less | VDD 2.20%, VSS not judged (eco-6: VDD 2.88%, VSS 4.14%) | sign-off ir, eco-8 | open |
 | Reserved M6 and M7 tracks | no block shape | 0 shapes | rule report, eco-8 | met |
 | Clock trunks on M6 and M7 | all trunk wire | 0 pieces off | rule report, eco-8 | met |
 | Padding | one site beside every listed cell | 0 misses | rule report, eco-8 | met |
@@ -58,8 +58,10 @@ Open, each with its figure in `signoff/pending`:
 
 - Eco-8 has not been through a whole sign-off run. Its changes against eco-6 (port buffers kept from
   repair and added in the ECO stage, slew repair in the ECO stage, M8 and M9 straps at twice the
-  density) pass the command's electrical and slack checks on eco-8. The IR check on eco-8 had not
-  finished when this work landed; on eco-7, with the same grid, VDD read 2.20% against 2.88% before.
+  density) pass the command's electrical and slack checks on eco-8. The IR check on eco-8 read 2.20%
+  on VDD (2.88% before) and stopped at VSS, because the committed bump feed points still followed
+  eco-6's straps. They are now written from eco-8's DEF, as `make signoff` does, but the VSS drop
+  has not been judged with them.
 - Core skew (60 ps) and the port-register spread (30 ps). The tree builder balances the core clock
   to 22 to 32 ps on placement estimates, and routing adds 30 to 50 ps, differently on each layout:
   skew was 54.7, 64.6, 62.3 and 83.2 ps on eco-4 to eco-7. Copies of the root gates, root gates beside
