@@ -225,15 +225,17 @@ the bound:
      - Cause
    * - ``apb_wdata[0]``, hold, and setup at FF
      - 16.8 ps SS and 8.4 ps FF at hold, 1.0 ps FF at setup, the view pessimistic
-     - The view keeps a conditional arc of an ``AO332x1`` that the functional mode's constants rule
-       out in the block's timing.
+     - The layout program's timer, and so the view, keeps a conditional arc of an ``AO332x1`` that
+       the functional mode's constants rule out in the block's timing.
    * - ``apb_addr[4:2]``, ``apb_sel``, ``apb_enable``, ``apb_write``, setup at SS
      - 5.4 to 5.8 ps on arcs of 290 to 520 ps, the view pessimistic
-     - Not found. At FF the same ports agree within 1.3 ps.
+     - Added by the layout program's model writer over its own timing of the same paths, which
+       agrees with the block's within 0.4 ps. At FF the same ports agree within 1.3 ps.
    * - ``scan_in`` (bits 0, 1, 2, 7 and 9), setup and hold
      - 1.5 to 4.6 ps, at hold the view optimistic by up to 4.0 ps
-     - Conditional arcs of the scan flops' SI pin with ``scan_en`` at 0. These ports carry no function
-       in ``func``.
+     - These ports drive 5.7 to 18.1 fF of wire straight to hold cells, which the view holds as a
+       lumped pin capacitance, so their driver's delay differs from the block's. These ports carry
+       no function in ``func``.
 
 The chip's timing of these ports must allow for the differences above.
 

@@ -72,10 +72,51 @@ the view's arc, 10 miss at SS and 9 at FF:
 
 On ``apb_wdata[0]`` the layout program's timer takes 18.2 ps for the ``AO332x1`` arc from B2 to Y at
 hold, where OpenROAD, with ``scan_en`` and ``test_mode`` at 0, rules out that conditional arc and
-takes 34.2 ps. The scan inputs meet the scan flops' conditional SI arcs. The cause of the 5.4 to
-5.8 ps on the APB inputs' setup at SS was not found. The misses stand in ``signoff/pending`` under
-``check-views`` and in the integration notes. The slacks are taken with the budgets counted from the
-clock ports in both sessions, so their values are not the sign-off figures.
+takes 34.2 ps. The misses stand in ``signoff/pending`` under ``check-views`` and in the integration
+notes. The slacks are taken with the budgets counted from the clock ports in both sessions, so their
+values are not the sign-off figures.
+
+Causes of the misses
+--------------------
+
+The misses were traced again on the eco-14 database of the release run, with the views written from
+it at each corner alone and the check run by hand in a scratch folder. It gave the same 10 misses at
+SS. The layout program's own timing of each port was set beside OpenROAD's and beside the view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Ports
+     - Layout program's timing of the block
+     - Cause
+   * - ``apb_wdata[0]``, hold
+     - -16.59 ps at FF (view -16.47 ps, OpenROAD -8.10 ps)
+     - The program's timer keeps the ``AO332x1`` arcs from B2 to Y whose condition the mode's
+       constants rule out (7.96 ps against OpenROAD's 16.28 ps at FF).
+   * - ``apb_addr[4:2]``, ``apb_sel``, ``apb_enable``, ``apb_write``, setup at SS
+     - within 0.4 ps of OpenROAD (``apb_addr[2]`` 4181.50 against 4181.88 ps)
+     - The model writer adds a fixed amount over the program's own timing of the same path: on
+       ``apb_sel`` 1.6 ps for a rising input and 5.2 ps for a falling one, at input slews of 0 and
+       10 ps alike. An SDC without the input drivers gives the same view. No cause inside the
+       program was found.
+   * - ``scan_in`` bits 0, 1, 2, 7 and 9
+     - 520.06 against OpenROAD's 520.08 ps on ``scan_in[9]`` at FF setup, the one port timed
+     - These five drive 5.7 to 18.1 fF of wire straight to hold cells, the largest port nets of
+       the block, and the view holds each as a lumped pin capacitance. In the stand-in the input's
+       driver takes 24.0 ps into 18.1 fF on ``scan_in[9]`` at FF, and 29.2 ps into the extracted
+       net in the block.
+
+.. code-block:: text
+
+   apb_sel, SS setup, arc   slew 0 ps: timer 470.68 view 472.29 (rise)   477.41 view 482.65 (fall)
+                            slew 10 ps: timer 474.66 view 476.23 (rise)   480.91 view 486.13 (fall)
+   scan_in pin capacitance in the FF view (fF): [0] 13.43  [1] 8.80  [2] 5.65  [7] 11.57  [9] 18.12
+                                                others 0.81 to 4.88
+
+OpenROAD's own timing model, written in the same session as the block's timing, read 24 to 28 ps
+more setup slack than the block on the APB inputs at SS, about the 5% derate of those paths, and up
+to 74 ps over all ports. The views therefore stay with the layout program, and the misses stand.
 
 Not done: no view of ``shift`` was written or compared, and the Liberty files were not read by any
 program but OpenROAD.
