@@ -240,4 +240,4 @@ shared between the route and ECO stages.
 - `bump-grid.rst`: the bump grid's alignment to the block, and the IR drop from eco-8 to eco-12
 - `signoff-eco14.rst`: the whole sign-off run on eco-14 from a clean checkout, SIGNOFF PASS
 - `handoff-views.rst`: the abstract and the timing views of eco-14 against the layout and the block's own timing
-- `release-1.0.rst`: the release run of `make signoff` on commit 3c85740, stopped before its verdict, and the DRC windows of two draws
+- `release-1.0.rst`: the release run of `make signoff` on commit 330cc08, SIGNOFF PASS, its project checks and the DRC windows of two draws

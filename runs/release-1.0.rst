@@ -1,45 +1,58 @@
 Release 1.0
 ===========
 
-``make signoff`` ran from a clean checkout of commit 3c85740 into an empty build folder, with an
-empty home folder. Synthesis and the flow rebuilt eco-14: the ECO DEF is byte-identical to that of the
-first whole run on eco-14 and of the working build. The GDS equals the working build's but for its
-time stamps (1,902 bytes of the library and structure dates, same size). The sign-off command ran
-with three jobs. It was stopped unfinished at the end of the working session, after about 15,000 s,
-so it gave no verdict: 23 checks had passed and none had failed, and the timing of ``shift`` at SS
-that the remaining checks (clocks, sdc, constrained, exceptions and the rest) wait for was still
-running, 55 minutes into that one job. This run took twice as long as the first whole run on
-eco-14 (7,580 s), since other runs shared the machine for most of it.
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit 330cc08 into an empty
+build folder, with an empty home folder, and took 11,130 s in all. Synthesis and the flow rebuilt
+eco-14 to GDS and the layout picture in 10 minutes: the ECO DEF is byte-identical to that of the first
+whole run on eco-14. The sign-off command then ran with three jobs for 8,562 s and gave SIGNOFF PASS.
+For its first half hour a few timing sessions of the view trace (run record "Hand-off views") shared
+the machine, and the second DRC draw below ran beside its last half hour.
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 75 s
-   PASS  design       14 of 14 items passed, 102 s
-   PASS  structure    7 of 7 items passed, 154 s
-   PASS  placement    4 of 4 items passed, 176 s
-   PASS  grid         7 of 7 items passed, 304 s
-   PASS  equiv        6 of 6 items passed, 867 s
-   PASS  crossings    7 of 7 items passed, 1040 s
-   PASS  coverage     3 of 3 items passed, 3436 s
-   PASS  rtl          6 of 6 items passed, 3614 s
-   PASS  bench        16 of 16 items passed, 4208 s
-   PASS  macros       11 of 11 items passed, 5044 s
-   PASS  power        4 of 4 items passed, 5282 s
-   PASS  electrical   13 of 13 items passed, 5514 s
-   PASS  parasitics   3 of 3 items passed, 5524 s
-   PASS  slack        42 of 42 items passed, 5550 s
-   PASS  corners      11 of 11 items passed, 5553 s
-   PASS  lvs          7 of 7 items passed, 5758 s
-   PASS  gatesim      24 of 24 items passed, 7095 s
-   PASS  ir           2 of 2 items passed, 7125 s
-   PASS  routing      6 of 6 items passed, 10994 s
-   PASS  drc          3 of 3 items passed, 13082 s
-   PASS  mutants      2 of 2 items passed, 13296 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 107 s
+   PASS  placement    4 of 4 items passed, 165 s
+   PASS  grid         7 of 7 items passed, 228 s
+   PASS  equiv        6 of 6 items passed, 327 s
+   PASS  crossings    7 of 7 items passed, 1317 s
+   PASS  rtl          6 of 6 items passed, 1623 s
+   PASS  bench        16 of 16 items passed, 1696 s
+   PASS  coverage     3 of 3 items passed, 2196 s
+   PASS  power        4 of 4 items passed, 2470 s
+   PASS  electrical   13 of 13 items passed, 2850 s
+   PASS  parasitics   3 of 3 items passed, 2857 s
+   PASS  slack        42 of 42 items passed, 2866 s
+   PASS  corners      11 of 11 items passed, 2866 s
+   PASS  ir           2 of 2 items passed, 2904 s
+   PASS  macros       11 of 11 items passed, 2948 s
+   PASS  lvs          7 of 7 items passed, 3189 s
+   PASS  gatesim      24 of 24 items passed, 4086 s
+   PASS  routing      6 of 6 items passed, 5054 s
+   PASS  drc          3 of 3 items passed, 6677 s
+   PASS  mutants      2 of 2 items passed, 6863 s
+   PASS  exceptions   3 of 3 items passed, 8558 s
+   PASS  constrained  19 of 19 items passed, 8561 s
+   PASS  clocks       16 of 16 items passed, 8561 s
+   PASS  sdc          21 of 21 items passed, 8562 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=80151 ... power_mw=324.31 period_ns=0.7407 setup_slack_ns=0.004623
+            hold_slack_ns=0.007053 ...
+   SIGNOFF PASS color_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks ran in the same checkout and build folder, started by hand with ``make -k
-checks`` at about 2.4 hours into the command's run, so that their simulations ran beside its last
-checks:
+The 21 figures that ``--record`` wrote equal those of ``runs/signoff.csv`` from the first whole run on
+eco-14, so the file is unchanged. The same notes as in that run stand: DRC judged 165 windows, with
+108,797 markers in 15 rules that stock blocks also break left unjudged; LVS traced metal only; power,
+IR drop and the SRAM paths are estimates; and the mutant with ``scan_en`` stuck at 0 in the clock
+gates' test enable survives in the command's draw.
+
+Project checks
+--------------
+
+``make -k checks`` ran after the command in the same checkout and build folder, and built every
+hand-off view on the way (``make handoff``):
 
 .. code-block:: text
 
@@ -50,28 +63,34 @@ checks:
    FIGURE port_spread_clk_ss_ps 29.6
    FIGURE core_skew_ff_ps 46.5
    FIGURE port_spread_clk_ff_ps 29.5
+   SKEW PASS at ss
+   SKEW PASS at ff
    SLVT PASS: 16.23% of cells, limit 35.0%
    standard-cell power: idle 2.029 mW, workload 139.916 mW, ratio 1.45% (limit 15%)
+   POWER PASS
+   Shapes on reserved tracks: 0
+   Trunk wire off M6 and M7 beyond pin access (1.0 um): 0
+   Neighbours closer than one site (0.054 um): 0
    RULES PASS
    VIEWS PASS                                            (abstract)
    FAIL  SS: port slacks from the view within 0.5 ps or 1% of the view's arc: 10
    FAIL  FF: port slacks from the view within 0.5 ps or 1% of the view's arc: 9
 
-The view check's timing part fails as in the run record "Hand-off views", on the same ports, and
-stands in ``signoff/pending``. ``make handoff`` built every view in this run, equal to the working
-build's but for the GDS time stamps.
+Every project check passed but the timing part of the view check, which misses on the same ports and
+by the same amounts as in the run record "Hand-off views" and stands in ``signoff/pending``. Its
+failure made ``make signoff`` end with exit status 2 after the command's SIGNOFF PASS. The idle ratio
+is taken at TT from the idle and sustained bench runs on the eco-14 netlist.
 
 DRC windows
 -----------
 
 The command checks a sample of the die's 825 windows of about 10 um (25 columns by 33 rows). The
-release run drew the default sample, and a second run of the command's DRC alone, ``--only drc
---seed 7 --out build/signoff/drc_seed7`` on the same layout in the working build, drew another.
-Both passed, with the markers of the rules that stock blocks also break left unjudged (110,173 in the
-seed-7 draw). The windows, as listed by ``scripts/drc_windows.py`` (column, row from the south-west
-corner):
+release run drew the default sample. A second run of the command's DRC alone on the same build,
+``--only drc --seed 7 --out build/signoff/drc_seed7``, drew another and passed in 1,582 s, with
+110,173 markers in 16 rules that stock blocks also break left unjudged. The windows, as listed by
+``scripts/drc_windows.py`` (column, row from the south-west corner):
 
-Release run, default draw (165 windows):
+Default draw (165 windows):
 
 .. code-block:: text
 
@@ -102,3 +121,7 @@ Seed 7 (165 windows, 51 of them also in the default draw):
    23,24 23,30 23,32 24,12 24,17 24,29 24,31
 
 Together the two draws cover 279 of the 825 windows.
+
+An earlier release run, of commit 3c85740 on the same layout, was stopped unfinished after 23 of the
+command's checks had passed and none had failed, so it gave no verdict. Its default draw and its
+seed-7 draw were window for window the two lists above.
