@@ -8,23 +8,22 @@ cycles with four decode lanes. The block is implemented on ASAP7 at 1.35 GHz (SS
 
 ![routed layout, eco-14: macros, units by colour and the clk trunks](runs/layout.png)
 
-The layout that `make` builds is eco-14, the flow of commit 9f88f47.
-**SIGNOFF PASS.** `make signoff` from a clean checkout of cefb495 rebuilt eco-14 and the sign-off
-command passed all 28 of its checks (run record "Sign-off on eco-14"), and every check of the project
-passed in the same run: scan shift, four-state reset, skew and spread at SS and FF, SLVT share, idle
-ratio and the rule report.
-
-**Release 1.0 is not declared yet.** Its candidate is commit 3c85740, which adds the hand-off views.
-A clean `make signoff` of that commit rebuilt eco-14 exactly and had passed 23 of the command's checks
-with none failed when it was stopped unfinished, so it gave no verdict (run record "Release 1.0").
-The project's checks passed in that build but for the timing part of the new view check, which stands
-in `signoff/pending`. Its DRC sample and a second draw (`--seed 7`) both passed.
+**Release 1.0 is commit 330cc08.** `make signoff` from a clean checkout of that commit, into an empty
+build folder, rebuilt eco-14 (the layout of the flow since commit 9f88f47) and the sign-off command gave
+**SIGNOFF PASS** on all 28 of its checks (run record "Release 1.0"). Every check of the project
+passed in the same run (scan shift, four-state reset, skew and spread at SS and FF, SLVT share, idle
+ratio and the rule report) but the timing part of the hand-off view check, which stands in
+`signoff/pending`, so `make signoff` ended with a failure status. The commits after 330cc08 change
+only documents, run records and the reason text of that pending row.
 
 ## Targets and results
 
-Runs are those of [runs/](runs/README.rst). Sign-off figures come from the whole run of `make signoff`
-on eco-14 (commit cefb495, run record "Sign-off on eco-14", figures in `runs/signoff.csv`), and the project's own figures from `make checks`
-in the same run. The RTL has not changed since 7047735.
+Runs are those of [runs/](runs/README.rst). Every figure below comes from the release run, `make signoff`
+on commit 330cc08 (run record "Release 1.0"): the sign-off figures from the command (in
+`runs/signoff.csv`, equal to those of the first whole run on eco-14) and the project's own from
+`make checks` in the same run. The `LANES` = 2 rate and the time of `make eqcheck` come from those
+targets run afterwards in the release run's checkout and build folder. The RTL has not changed since
+7047735.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -38,14 +37,14 @@ in the same run. The RTL has not changed since 7047735.
 | Clock trunks on M6 and M7 | all trunk wire | 0 pieces off | rule report, eco-14 | met |
 | Padding | one site beside every listed cell | 0 misses | rule report, eco-14 | met |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 13 of 13 items | sign-off electrical, eco-14 | met |
-| DRC | no class beyond a stock block's | none, 165 of 825 windows | sign-off drc, eco-14 | met |
+| DRC | no class beyond a stock block's | none, in the default draw of 165 of 825 windows and in a second draw (`--seed 7`), 279 windows together | sign-off drc, eco-14 | met |
 | LVS | pins and ports on their nets | 7 of 7 | sign-off lvs, eco-14 | met |
 | Samples a cycle, LANES = 4 | 31.9 or more | 31.948 | bench `workload`, sign-off goals, eco-14 | met |
 | Samples a cycle, LANES = 2 | 15.95 or more | 16.003 | `bench-lanes2` | met |
 | First pixel latency | 14 cycles or less | 13 | bench `latency` | met |
 | Scan shift, 16 chains | every chain | 16 of 16 | `scripts/scan_shift.py`, eco-14 | met |
 | No unknown control output after reset | none | none, RTL and the eco-14 netlist | four-state reset run | met |
-| Equivalence of the final netlist | proved | sign-off equiv and rtl, eco-14; `make eqcheck` in 49 s | | met |
+| Equivalence of the final netlist | proved | sign-off equiv and rtl, eco-14; `make eqcheck` in 75 s | | met |
 | Die area | 80,160 um2 or less | 80,151 um2 | sign-off goals, eco-14 | met |
 | Cells | 150,100 planned, 160,000 at most | 150,076 synthesized, 188,587 after layout | synthesis, sign-off size | met |
 
@@ -54,7 +53,12 @@ in the same run. The RTL has not changed since 7047735.
 Closed: the specification and reference model, the RTL (frozen, see below), the self-checking bench
 (twelve sign-off runs, three directed runs and a build at `LANES` = 2), the layout flow from synthesis
 through the ECO stage to GDS, scan with 16 chains, the constraints of both modes, equivalence of the
-final netlist, sign-off of eco-14, and the hand-off views with the integration notes.
+final netlist, sign-off of eco-14, the hand-off views with the integration notes, and release 1.0.
+
+Open: the timing part of the view check. The SS and FF timing views miss its bound on 10 and 9 of
+3,362 port slacks. The causes were traced to how the layout program times and models the block, not
+to the block (run record "Hand-off views"). Neither of the changes tried removed them: an SDC without
+the input drivers gave the same views, and OpenROAD's own timing model differed by up to 74 ps.
 
 Since the first whole run on eco-6, the fixes were: the skew check now times the routed tree with
 its extracted wires (it had timed every wire as zero, run record "Skew, port-register spread and hold
@@ -63,7 +67,7 @@ buffers"), the scan chains are reordered by clock cluster after the tree (hold c
 routes again any trunk net that leaves M6 and M7, and the bumps sit on a 51.84 um grid that a
 103.68 um placement grid keeps aligned for every instance (run record "Bump grid and IR drop").
 
-Weak points that stand, though no target is missed:
+Weak points that stand, though no target of the specification is missed:
 
 - Margins are thin: setup +4.6 ps at SS (an input to a clock-gate enable), port-register spread
   29.6 and 29.5 ps against 30 ps.
@@ -76,9 +80,11 @@ Weak points that stand, though no target is missed:
   IR drop and the SRAM paths rest on the SRAMs' estimated powers and typical views.
 - The IR result holds at the one bump alignment that the 103.68 um placement grid keeps.
 - The timing views miss the view check's bound of 0.5 ps or 1% of the arc on 10 of 3,362 port
-  slacks at SS and 9 at FF, by up to 16.8 ps (`apb_wdata[0]` at hold, the view pessimistic); the
-  scan inputs' hold in `func` is up to 4.0 ps optimistic (run record "Hand-off views",
-  `signoff/pending`).
+  slacks at SS and 9 at FF (`signoff/pending`). On `apb_wdata[0]` the view is 16.8 ps pessimistic
+  at hold, since the layout program's timer keeps a conditional arc that the mode's constants rule
+  out. On the APB control inputs it is 5.4 to 5.8 ps pessimistic at SS setup, an amount that the
+  model writer adds over the program's own timing. On five scan inputs with long port nets the view
+  lumps the net as pin capacitance, and their hold in `func` reads up to 4.0 ps optimistic.
 
 RTL freeze: the RTL is frozen at commit 7047735, with 150,100 cells and 47,741 um2 of cell and macro
 area after synthesis. At 62% utilization and an aspect of 1.3 the core is 244.51 x 317.79 um and the
