@@ -38,6 +38,8 @@ inputs_picture := $(BUILD)/eco/$(DESIGN_TOP).def flow/picture.py
 inputs_views := $(BUILD)/eco/$(DESIGN_TOP).odb flow/kit.tcl flow/views.tcl flow/abstract_lef.py
 inputs_timing_ss := $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/timing_view.tcl $(CONSTRAINTS)
 inputs_timing_ff := $(inputs_timing_ss)
+inputs_timing_shift_ss := $(inputs_timing_ss)
+inputs_timing_shift_ff := $(inputs_timing_ss)
 inputs_sdc_func := $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/kit.tcl flow/mode_sdc.tcl $(CONSTRAINTS)
 inputs_sdc_shift := $(inputs_sdc_func)
 
@@ -56,7 +58,7 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).odb
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
 $(BUILD)/picture/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
-$(foreach stage,views timing_ss timing_ff sdc_func sdc_shift,$(BUILD)/$(stage)/inputs.sha256): $(BUILD)/eco/$(DESIGN_TOP).odb
+$(foreach stage,views timing_ss timing_ff timing_shift_ss timing_shift_ff sdc_func sdc_shift,$(BUILD)/$(stage)/inputs.sha256): $(BUILD)/eco/$(DESIGN_TOP).odb
 
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN_TOP).v
@@ -120,10 +122,18 @@ $(BUILD)/picture/$(DESIGN_TOP).png: $(BUILD)/picture/inputs.sha256
 
 # hand-off views of the final layout
 # The abstract keeps the block's own shapes as obstructions, with the reserved M6 and M7 tracks open.
-# Each timing view is written in a session with its corner alone.
+# Each timing view is written in a session with its corner alone, from its own mode's constraints.
 PLACEMENT_GRID_UM := 103.68
+timing_views := ss ff shift_ss shift_ff
 view_corner_ss := SS
 view_corner_ff := FF
+view_corner_shift_ss := SS
+view_corner_shift_ff := FF
+view_mode_ss := func
+view_mode_ff := func
+view_mode_shift_ss := shift
+view_mode_shift_ff := shift
+view_sdc = constraints/$(DESIGN_TOP)_$(view_mode_$*).sdc
 HANDOFF := $(BUILD)/handoff
 
 $(BUILD)/views/$(DESIGN_TOP).lef $(BUILD)/views/$(DESIGN_TOP).v &: $(BUILD)/views/inputs.sha256
@@ -132,7 +142,7 @@ $(BUILD)/views/$(DESIGN_TOP).lef $(BUILD)/views/$(DESIGN_TOP).v &: $(BUILD)/view
 	    $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/views/$(DESIGN_TOP).lef --grid-um $(PLACEMENT_GRID_UM)
 
 $(BUILD)/timing_%/$(DESIGN_TOP).lib: $(BUILD)/timing_%/inputs.sha256
-	VIEW_CORNER=$(view_corner_$*) $(call run_pnr,timing_$*,flow/timing_view.tcl)
+	VIEW_NAME=$* VIEW_CORNER=$(view_corner_$*) SDC_FILE=$(view_sdc) $(call run_pnr,timing_$*,flow/timing_view.tcl)
 
 $(BUILD)/sdc_%/$(DESIGN_TOP).sdc: $(BUILD)/sdc_%/inputs.sha256
 	VIEW_MODE=$* SDC_FILE=constraints/$(DESIGN_TOP)_$*.sdc $(call run_pnr,sdc_$*,flow/mode_sdc.tcl)
@@ -143,7 +153,7 @@ $(BUILD)/rules/rule_report.txt: $(BUILD)/eco/$(DESIGN_TOP).def scripts/rule_repo
 	    || { cat $@; exit 1; }
 
 handoff_views := $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/views/$(DESIGN_TOP).lef $(BUILD)/views/$(DESIGN_TOP).v \
-    $(BUILD)/eco/$(DESIGN_TOP).spef $(BUILD)/timing_ss/$(DESIGN_TOP).lib $(BUILD)/timing_ff/$(DESIGN_TOP).lib \
+    $(BUILD)/eco/$(DESIGN_TOP).spef $(foreach view,$(timing_views),$(BUILD)/timing_$(view)/$(DESIGN_TOP).lib) \
     $(BUILD)/sdc_func/$(DESIGN_TOP).sdc $(BUILD)/sdc_shift/$(DESIGN_TOP).sdc $(BUILD)/rules/rule_report.txt
 
 handoff: $(HANDOFF)/manifest.sha256
@@ -152,7 +162,7 @@ $(HANDOFF)/manifest.sha256: $(handoff_views)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/views/$(DESIGN_TOP).lef $(BUILD)/views/$(DESIGN_TOP).v \
 	    $(BUILD)/eco/$(DESIGN_TOP).spef $(HANDOFF)/
-	for view in timing_ss timing_ff; do cp $(BUILD)/$$view/$(DESIGN_TOP).lib $(HANDOFF)/$(DESIGN_TOP)_$${view#timing_}.lib; done
+	for view in $(timing_views); do cp $(BUILD)/timing_$$view/$(DESIGN_TOP).lib $(HANDOFF)/$(DESIGN_TOP)_$$view.lib; done
 	for mode in func shift; do cp $(BUILD)/sdc_$$mode/$(DESIGN_TOP).sdc $(HANDOFF)/$(DESIGN_TOP)_$$mode.sdc; done
 	cp $(BUILD)/rules/rule_report.txt $(HANDOFF)/$(DESIGN_TOP)_rules.txt
 	cd $(HANDOFF) && sha256sum * > manifest.sha256.new && mv manifest.sha256.new manifest.sha256 && cat manifest.sha256

@@ -9,7 +9,7 @@ Views
 -----
 
 ``make handoff`` builds every view from the final layout into ``build/color_decoder/handoff``, with a
-``manifest.sha256`` of the files. ``make check-views`` checks the abstract and both timing views
+``manifest.sha256`` of the files. ``make check-views`` checks the abstract and the four timing views
 against the netlist, the layout and the block's own timing (see Checks of the views).
 
 .. list-table::
@@ -24,7 +24,9 @@ against the netlist, the layout and the block's own timing (see Checks of the vi
      - Abstract: size, signal pins on M4 and M5, supply pins on M9, obstructions from the block's own
        shapes on M1 to M9 with every reserved M6 and M7 track left open
    * - ``color_decoder_ss.lib``, ``color_decoder_ff.lib``
-     - Timing views at SS (0.63 V, 100 C) and FF, from the routed design and its extraction
+     - Timing views of ``func`` at SS (0.63 V, 100 C) and FF, from the routed design and its extraction
+   * - ``color_decoder_shift_ss.lib``, ``color_decoder_shift_ff.lib``
+     - Timing views of ``shift`` at SS and FF, written in the same way from that mode's constraints
    * - ``color_decoder.v``
      - Netlist of the final layout without fill, decap and tap cells
    * - ``color_decoder.spef``
@@ -33,6 +35,9 @@ against the netlist, the layout and the block's own timing (see Checks of the vi
      - Constraints of each mode as the timer resolves them on the final layout
    * - ``color_decoder_rules.txt``
      - Rule report of the routed database: reserved tracks, trunk layers and padding
+
+Each timing view is a library of its own name (``color_decoder_ss``, ``color_decoder_shift_ss`` and so
+on) with the cell ``color_decoder``. The chip's timing of a mode must read only that mode's views.
 
 The views of release 1.0 come from eco-14, the layout that the sign-off run of the release commit
 rebuilt and passed (see the README). The SPEF is the one that the ECO stage extracts from its final
@@ -206,15 +211,54 @@ Checks of the views
   port, and with the layout's pin shapes, and the supply pins with M9;
 - every shape of the abstract on M6 and M7 with the reserved tracks, and the obstructions with a
   blockage of the whole layer;
-- at SS and at FF, the setup and hold slack of every port in the routed block (OpenROAD, the final DEF
-  and SPEF, the corner alone) with the same figure in a stand-in top that holds only the block, read as
-  its abstract and timing view, under the same constraints with the budgets counted from the clock
-  ports. The two must agree within 0.5 ps or 1% of the view's arc for that port (the check's margin at
-  an input, the clock-to-output delay at an output). The clock ports, which carry every path of their
-  domain, and the resets are left out.
+- in each mode at SS and at FF, the setup and hold slack of every port in the routed block (OpenROAD,
+  the final DEF and SPEF, the corner alone) with the same figure in a stand-in top that holds only the
+  block, read as its abstract and that mode's timing view, under the mode's constraints with the
+  budgets counted from the clock ports. The two must agree within 0.5 ps or 1% of the view's arc for
+  that port (the check's margin at an input, the clock-to-output delay at an output). The clock ports,
+  which carry every path of their domain, and the resets are left out. A port with no path in either
+  session, such as ``scan_en`` and ``test_mode`` where the mode holds them, is not compared, and a
+  path on one side only is a miss.
 
-On eco-14 the abstract passes. Of 3,362 port slacks at each corner, 10 at SS and 9 at FF lie outside
-the bound:
+The routed block is timed with run-time copies of the kit's SEQ models in which the clock gates'
+falling ``CLK`` to ``GCLK`` arc under ``ENA + !ENA * SE`` has no condition, because with ``SE`` at 1
+OpenROAD's timer otherwise drops the gates' only rising arc and leaves every register behind a gate
+untimed. Both sessions read the mode's constraints unchanged, so in ``shift`` every clock gate is
+open, the scan flops take ``SI`` and the reset bypass is selected.
+
+On eco-14 the abstract passes, and the timing views give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - View
+     - Port slacks compared
+     - No path in either session
+     - Outside the bound
+     - Largest difference
+   * - ``func`` SS
+     - 3,362
+     - 124
+     - 10
+     - 16.8 ps
+   * - ``func`` FF
+     - 3,362
+     - 124
+     - 9
+     - 8.4 ps
+   * - ``shift`` SS
+     - 3,362
+     - 124
+     - 19
+     - 17.0 ps
+   * - ``shift`` FF
+     - 3,362
+     - 124
+     - 17
+     - 9.1 ps
+
+The port slacks outside the bound in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +280,30 @@ the bound:
      - These ports drive 5.7 to 18.1 fF of wire straight to hold cells, which the view holds as a
        lumped pin capacitance, so their driver's delay differs from the block's. These ports carry
        no function in ``func``.
+
+The port slacks outside the bound in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Difference
+     - Cause
+   * - ``apb_addr[11:4]``, hold
+     - 12.8 to 16.8 ps at SS, 6.6 to 9.1 ps at FF, the view pessimistic
+     - In the ``shift`` view alone. The block's timing of these ports is the same in both modes, and
+       the ``func`` view agrees with it within 0.3 ps.
+   * - ``apb_addr[4:2]``, ``apb_sel``, ``apb_enable``, ``apb_write``, setup at SS
+     - 5.4 to 5.8 ps, the view pessimistic
+     - As in ``func``.
+   * - ``apb_wdata[0]``, setup and hold
+     - 0.9 ps at SS and 1.1 ps at FF at setup, 17.0 ps at SS and 8.4 ps at FF at hold, the view
+       pessimistic
+     - As in ``func``, with the block's timing of the port the same in both modes.
+   * - ``scan_in`` (bits 7 and 9 at SS, bits 0, 1, 2, 7 and 9 at FF), setup and hold
+     - 1.5 to 4.6 ps, at hold the view optimistic by up to 4.0 ps
+     - As in ``func``, the lumped port wire. In ``shift`` these ports carry the scan chains.
 
 The chip's timing of these ports must allow for the differences above.
 

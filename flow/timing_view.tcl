@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set top $::env(DESIGN_TOP)
 set corner $::env(VIEW_CORNER)
+set view $::env(VIEW_NAME)
 set_thread_count $::env(THREADS)
 
 # One corner a session: with both loaded, the fast view would take the slow clock-to-output times.
@@ -21,7 +22,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $build/eco/$top.spef
 
-set view [string tolower $corner]
 write_timing_model -library_name ${top}_$view -cell_name $top $build/timing_$view/$top.lib
 
 # mean register arrival of each clock from its port, which the port budgets count from

@@ -190,11 +190,13 @@ def read_figures(path):
 def check_timing(args):
     block = read_figures(args.block)
     view = read_figures(args.stand_in)
+    label = f"{args.mode} {args.corner}"
     failures = []
-    report(failures, f"{args.corner}: the same ports in both", sorted(set(block) ^ set(view)))
+    report(failures, f"{label}: the same ports in both", sorted(set(block) ^ set(view)))
     excluded = set(args.exclude)
     apart = []
     compared = 0
+    pathless = 0
     worst = 0.0
     for port in sorted(set(block) & set(view)):
         if port in excluded:
@@ -202,14 +204,15 @@ def check_timing(args):
         for side, column in (("max", 0), ("min", 1)):
             block_slack = block[port][1][column]
             view_slack, view_arc = view[port][1][column], view[port][1][column + 2]
-            if block_slack == "none" or view_slack == "none":
-                if block_slack != view_slack:
-                    apart.append(f"{port} {side}: block {block_slack}, view {view_slack}")
+            # no path on either side, as at a port that the mode holds constant
+            if block_slack == view_slack == "none":
+                pathless += 1
                 continue
-            # A port held constant by the mode has no path, and both timers give it a slack of 0.
+            if block_slack == "none" or view_slack == "none":
+                apart.append(f"{port} {side}: block {block_slack}, view {view_slack}")
+                continue
             if view_arc == "none":
-                if float(block_slack) != 0 or float(view_slack) != 0:
-                    apart.append(f"{port} {side}: no path in the view, slack {block_slack} in the block")
+                apart.append(f"{port} {side}: no path in the view for slack {view_slack}, slack {block_slack} in the block")
                 continue
             compared += 1
             difference = abs(float(block_slack) - float(view_slack))
@@ -218,9 +221,9 @@ def check_timing(args):
             if difference > allowed:
                 apart.append(f"{port} {side}: slack {block_slack} in the block, {view_slack} from the view, "
                              f"arc {view_arc} ({difference:.2f} ps, {allowed:.2f} allowed)")
-    print(f"      {compared} port slacks compared, largest difference {worst:.2f} ps; "
+    print(f"      {compared} port slacks compared, largest difference {worst:.2f} ps, {pathless} without a path in both; "
           f"left out: {' '.join(sorted(excluded)) or 'none'}")
-    report(failures, f"{args.corner}: port slacks from the view within 0.5 ps or 1% of the view's arc", apart)
+    report(failures, f"{label}: port slacks from the view within 0.5 ps or 1% of the view's arc", apart)
     return failures
 
 
@@ -253,6 +256,7 @@ abstract.add_argument("--lef", required=True)
 abstract.add_argument("--netlist", required=True)
 abstract.add_argument("--def", dest="def_file", required=True)
 timing = commands.add_parser("timing")
+timing.add_argument("--mode", required=True)
 timing.add_argument("--corner", required=True)
 timing.add_argument("--block", required=True)
 timing.add_argument("--stand-in", required=True)

@@ -77,7 +77,7 @@ rule-report: $(FINAL_DEF)
 hold-cells: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(CHECK_OPENROAD) scripts/hold_cells.tcl | grep -v '^\['
 
-# hand-off views against the netlist, the layout and the block's own timing at both corners
+# hand-off views against the netlist, the layout and the block's own timing in both modes at both corners
 VIEWS := $(CHECKS)/views
 # Left out: the clock ports, which carry every path of their domain, and the resets, which are
 # bounded by set_max_delay -ignore_clock_latency, an exception that a timing view cannot hold.
@@ -85,7 +85,7 @@ VIEW_UNCOMPARED := clk pclk rst_n presetn
 
 .PHONY: check-views
 .PRECIOUS: $(VIEWS)/block_%.tsv $(VIEWS)/view_%.tsv
-check-views: $(VIEWS)/abstract.log $(VIEWS)/timing_ss.log $(VIEWS)/timing_ff.log
+check-views: $(VIEWS)/abstract.log $(foreach view,$(timing_views),$(VIEWS)/timing_$(view).log)
 	@cat $^ | grep -E '^(FAIL|VIEWS)'
 
 $(VIEWS)/abstract.log: $(HANDOFF)/manifest.sha256 scripts/check_views.py
@@ -98,18 +98,32 @@ $(VIEWS)/stand_in.v: $(HANDOFF)/manifest.sha256 scripts/check_views.py
 	@mkdir -p $(@D)
 	python3 scripts/check_views.py stand-in --netlist $(HANDOFF)/$(DESIGN_TOP).v --top $(DESIGN_TOP) --output $@
 
-# port slacks of the routed block, and of a stand-in top that holds the block as its abstract and view
-$(VIEWS)/block_%.tsv: $(FINAL_DEF) $(BUILD)/eco/$(DESIGN_TOP).spef scripts/view_timing.tcl $(CONSTRAINTS)
+# The kit's clock gates have their rising CLK to GCLK edge only in an unconditional arc, which
+# OpenROAD's timer drops once the conditional falling arc "ENA + !ENA * SE" is constant 1, as with
+# SE held at 1 in shift. The block is timed with copies of the SEQ models in which that arc has no
+# condition, so that every gate passes both edges.
+KIT_SEQ_MODELS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_*.lib)
+GATE_MODELS := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%,$(CHECKS)/cells/%,$(KIT_SEQ_MODELS))
+
+$(CHECKS)/cells/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/checks.mk
 	@mkdir -p $(@D)
-	CHECK_CORNER=$(view_corner_$*) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/eco/$(DESIGN_TOP).spef CHECK_OUT=$@.run \
-	    $(CHECK_OPENROAD) scripts/view_timing.tcl > $(VIEWS)/block_$*.log 2>&1 && mv $@.run $@
+	sed -e '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' \
+	    -e '/^ *sdf_cond : "(ENA) | (~ENA & SE)";$$/d' $< > $@
+	! cmp -s $< $@ || { echo "no clock gate arc changed in $<"; exit 1; }
+
+# port slacks of the routed block, and of a stand-in top that holds the block as its abstract and view
+$(VIEWS)/block_%.tsv: $(FINAL_DEF) $(BUILD)/eco/$(DESIGN_TOP).spef $(GATE_MODELS) scripts/view_timing.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	CHECK_CORNER=$(view_corner_$*) SDC_FILE=$(view_sdc) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/eco/$(DESIGN_TOP).spef \
+	    CHECK_GATE_MODELS=$(CHECKS)/cells CHECK_OUT=$@.run $(CHECK_OPENROAD) scripts/view_timing.tcl \
+	    > $(VIEWS)/block_$*.log 2>&1 && mv $@.run $@
 
 $(VIEWS)/view_%.tsv: $(HANDOFF)/manifest.sha256 $(VIEWS)/stand_in.v scripts/view_timing.tcl $(CONSTRAINTS)
-	CHECK_CORNER=$(view_corner_$*) CHECK_LEF=$(HANDOFF)/$(DESIGN_TOP).lef CHECK_LIB=$(HANDOFF)/$(DESIGN_TOP)_$*.lib \
-	    CHECK_STAND_IN=$(VIEWS)/stand_in.v CHECK_TOP=$(DESIGN_TOP)_stand_in CHECK_OUT=$@.run \
-	    $(CHECK_OPENROAD) scripts/view_timing.tcl > $(VIEWS)/view_$*.log 2>&1 && mv $@.run $@
+	CHECK_CORNER=$(view_corner_$*) SDC_FILE=$(view_sdc) CHECK_LEF=$(HANDOFF)/$(DESIGN_TOP).lef \
+	    CHECK_LIB=$(HANDOFF)/$(DESIGN_TOP)_$*.lib CHECK_STAND_IN=$(VIEWS)/stand_in.v CHECK_TOP=$(DESIGN_TOP)_stand_in \
+	    CHECK_OUT=$@.run $(CHECK_OPENROAD) scripts/view_timing.tcl > $(VIEWS)/view_$*.log 2>&1 && mv $@.run $@
 
 $(VIEWS)/timing_%.log: $(VIEWS)/block_%.tsv $(VIEWS)/view_%.tsv scripts/check_views.py
-	python3 scripts/check_views.py timing --corner $(view_corner_$*) --block $(VIEWS)/block_$*.tsv \
+	python3 scripts/check_views.py timing --mode $(view_mode_$*) --corner $(view_corner_$*) --block $(VIEWS)/block_$*.tsv \
 	    --stand-in $(VIEWS)/view_$*.tsv --exclude $(VIEW_UNCOMPARED) > $@.run; status=$$?; \
 	    cat $@.run; test $$status -eq 0 && mv $@.run $@

@@ -5,7 +5,11 @@ set corner $::env(CHECK_CORNER)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        set library [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        if {$group eq "SEQ" && [info exists ::env(CHECK_GATE_MODELS)]} {
+            set library $::env(CHECK_GATE_MODELS)/[file tail $library]
+        }
+        read_liberty $library
     }
 }
 
@@ -51,7 +55,8 @@ proc view_arc {port direction side} {
 set stand_in [expr {![info exists ::env(CHECK_DEF)]}]
 set out [open $::env(CHECK_OUT) w]
 puts $out "port\tdirection\tmax_slack\tmin_slack\tmax_arc\tmin_arc"
-# A port that meets no pin of the block has no path, whatever the timer reports for it.
+# A port that meets no pin of the block, or that the mode holds constant, has no path, whatever the
+# timer reports for it (a held input reads minus its input delay).
 foreach port [lsort [lmap object [get_ports *] {get_full_name $object}]] {
     if {$port in {VDD VSS}} {
         continue
@@ -60,9 +65,10 @@ foreach port [lsort [lmap object [get_ports *] {get_full_name $object}]] {
     set direction [get_property $object direction]
     set net [get_nets -quiet $port]
     set pins [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]]}]
+    set held [expr {[sta::pin_sim_logic_value [sta::get_port_pin $object]] in {0 1}}]
     set figures [lmap side {max min} {
         set slack [get_property $object slack_$side]
-        expr {!$pins || $slack eq "INF" || abs($slack) > 1e29 ? "none" : [format %.3f $slack]}
+        expr {!$pins || $held || $slack eq "INF" || abs($slack) > 1e29 ? "none" : [format %.3f $slack]}
     }]
     foreach side {max min} slack $figures {
         lappend figures [expr {$stand_in && $slack ne "none" ? [view_arc $object $direction $side] : "none"}]
