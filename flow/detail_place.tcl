@@ -12,9 +12,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source [file dirname [info script]]/padding.tcl
 
 # port buffers
-# An input that reaches anything but registers gets one buffer at its pin, so that the top sees a
-# single cell behind every input. Clock inputs are left to the tree builder. The buffers are kept
-# from later repairs, which removed 13 of the 24 on eco-6.
+# Every input but the clocks drives one buffer placed at its pin, and every output is driven by one
+# beside its pin, so that the top sees one known cell pin at each port. The nets between the pins
+# and the buffers are kept from later repairs, so that hold and repair cells go behind the buffers,
+# while the buffers themselves may still be sized.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -22,27 +23,80 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc place_at_pin {inst bterm core} {
+    set pin [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 set port_buffers 0
+set unread {}
+set constant {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set reaches_logic 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isSequential] && ![string match BUF* [$master getName]]} {
-            set reaches_logic 1
+    set port [$bterm getName]
+    switch [$bterm getIoType] {
+        INPUT {
+            if {[$net getITermCount] == 0} {
+                lappend unread $port
+                continue
+            }
+        }
+        OUTPUT {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                lappend constant $port
+                continue
+            }
+        }
+        default {
+            continue
         }
     }
-    if {$reaches_logic} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-            -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
-        incr port_buffers
+    insert_buffer -buffer_cell [$buffer_master getName] -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_${port_buffers}_ -net_name port_net_${port_buffers}_
+    set buffer [$block findInst [get_full_name [get_cells port_buffer_${port_buffers}_*]]]
+    place_at_pin $buffer $bterm $core
+
+    # Internal loads of an output stay with its driver, ahead of the buffer.
+    set port_net [$bterm getNet]
+    set driver_net [[$buffer findITerm A] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $driver_net
+        }
     }
+    incr port_buffers
 }
-set_dont_touch [get_cells -quiet port_buffer_*]
-puts "port buffers: $port_buffers, [llength [get_cells -quiet port_buffer_*]] kept from repair"
+
+# each port now meets exactly its own buffer
+set misses 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in [concat $clock_ports $unread $constant] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![string match port_buffer_* [[[lindex $iterms 0] getInst] getName]]} {
+        puts "port [$bterm getName] meets [llength $iterms] pins besides its buffer"
+        incr misses
+    }
+    set_dont_touch [get_nets [$net getName]]
+}
+if {$misses} {
+    error "port buffers: $misses ports without exactly one buffer"
+}
+puts "port buffers: $port_buffers; unread inputs [llength $unread], constant outputs [llength $constant]"
 
 # Repair buffers the new chain nets and gives scan_en its tree.
 estimate_parasitics -placement

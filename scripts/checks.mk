@@ -16,7 +16,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 include tools/gate_sim.mk
 include tools/xreset.mk
 
-.PHONY: checks scan-shift clock-skew slvt-share idle-power rule-report hold-cells
+.PHONY: checks scan-shift clock-skew slvt-share idle-power rule-report hold-cells port-nets
 
 checks: scan-shift xreset clock-skew slvt-share idle-power rule-report check-views
 
@@ -76,6 +76,10 @@ rule-report: $(FINAL_DEF)
 # hold cells of the final layout by the path that they sit on (a count, with no limit)
 hold-cells: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(CHECK_OPENROAD) scripts/hold_cells.tcl | grep -v '^\['
+
+# longest routed port net at each edge (a report, with no limit)
+port-nets: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) $(CHECK_OPENROAD) scripts/port_nets.tcl | grep -v '^\['
 
 # hand-off views against the netlist, the layout and the block's own timing in both modes at both corners
 VIEWS := $(CHECKS)/views
