@@ -32,7 +32,8 @@ inputs_place_global := $(BUILD)/scan/$(DESIGN_TOP).odb flow/kit.tcl flow/padding
 inputs_place_detail := $(BUILD)/place_global/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/detail_place.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_clock_tree := $(BUILD)/place_detail/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/clock_tree.tcl flow/scan_reorder.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_route := $(BUILD)/clock_tree/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/route.tcl flow/trunk_nets.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
-inputs_eco := $(BUILD)/route/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/eco.tcl flow/trunk_nets.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
+inputs_extract := $(BUILD)/route/$(DESIGN_TOP).def flow/extract.tcl
+inputs_eco := $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/extract/$(DESIGN_TOP).spef flow/kit.tcl flow/padding.tcl flow/eco.tcl flow/trunk_nets.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_final := $(BUILD)/eco/$(DESIGN_TOP).def flow/stream_gds.py
 inputs_picture := $(BUILD)/eco/$(DESIGN_TOP).def flow/picture.py
 inputs_views := $(BUILD)/eco/$(DESIGN_TOP).odb flow/kit.tcl flow/views.tcl flow/abstract_lef.py
@@ -55,7 +56,8 @@ $(BUILD)/place_global/inputs.sha256: $(BUILD)/scan/$(DESIGN_TOP).odb
 $(BUILD)/place_detail/inputs.sha256: $(BUILD)/place_global/$(DESIGN_TOP).odb
 $(BUILD)/clock_tree/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).odb
 $(BUILD)/route/inputs.sha256: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).odb
+$(BUILD)/extract/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).def
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/extract/$(DESIGN_TOP).spef
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
 $(BUILD)/picture/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
 $(foreach stage,views timing_ss timing_ff timing_shift_ss timing_shift_ff sdc_func sdc_shift,$(BUILD)/$(stage)/inputs.sha256): $(BUILD)/eco/$(DESIGN_TOP).odb
@@ -96,6 +98,12 @@ $(BUILD)/clock_tree/$(DESIGN_TOP).odb $(BUILD)/clock_tree/$(DESIGN_TOP).def &: $
 route: $(BUILD)/route/$(DESIGN_TOP).odb
 $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/route/$(DESIGN_TOP).def &: $(BUILD)/route/inputs.sha256
 	$(layout) $(call run_pnr,route,flow/route.tcl)
+
+# The layout program's own extraction puts the clock sinks up to 7 ps apart from OpenROAD's, which
+# the skew check and sign-off use, so the ECO stage balances the tree on OpenROAD's.
+$(BUILD)/extract/$(DESIGN_TOP).spef: $(BUILD)/extract/inputs.sha256
+	openroad -exit -no_init -no_splash flow/extract.tcl > $(BUILD)/extract/extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/extract/extract.log; exit 1; }
 
 # last hold and setup misses, on the routed database
 eco: $(BUILD)/eco/$(DESIGN_TOP).odb

@@ -31,21 +31,19 @@ clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -root_buf BUFx24_ASAP7_75t_SL {*}$tree_options
 
-# scan chains in the order of the tree's clusters
-source [file dirname [info script]]/scan_reorder.tcl
-
 # Port delays count from the mean arrival of the built tree, so the constraints are read again.
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# hold at both corners
-# The kit's delay cells (HB), barred with the other small cells, are freed for hold repair: each
-# replaces a chain of plain buffers.
+# scan chains in the order of the tree's clusters and arrivals
+estimate_parasitics -placement
+source [file dirname [info script]]/scan_reorder.tcl
+
+# Hold waits for the extracted wires of the ECO stage. On eco-15 the hold cells that this stage and
+# the route stage had added at estimated wires kept a median of 29 ps of hold slack once routed.
 estimate_parasitics -placement
 repair_timing -setup
-unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -24,8 +24,7 @@ read_spef -corner fast $build/eco/route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The last hold misses sit on scan and port paths after routing. Delay cells go beside the
-# failing pins, and only the nets that they touch are routed again.
+# Delay cells go beside the failing pins, and only the nets that they touch are routed again.
 unset_dont_use {HB*_ASAP7_75t_*}
 remove_fillers
 set block [ord::get_db_block]
@@ -37,12 +36,21 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The clock decisions below read the tree as OpenROAD extracts it, since the skew check and
+# sign-off do: on eco-16 this program's own extraction put the egress and ingress port registers
+# 27.4 ps apart, where sign-off read 32.1 ps.
+read_spef -corner slow $build/extract/$top.spef
+read_spef -corner fast $build/extract/$top.spef
+
 # port registers
 # The tree is balanced on placement estimates, and routing leaves the port registers of the
-# ingress up to 35 ps ahead of those of the egress at SS. Every cluster whose port registers
-# arrive more than the window ahead of the latest one gets a buffer in front of its driver, from the
-# extracted arrivals, which delays the whole cluster by one stage. That stage, driving one pin
-# beside it, added 28.4 ps at SS on eco-11, less than the window, so no cluster overtakes the latest.
+# ingress up to 35 ps ahead of those of the egress at SS. A cluster whose port registers arrive more
+# than the window ahead of the latest one at either corner gets a buffer in front of its driver,
+# which delays the whole cluster by one stage: on eco-17 by 16.4 to 22.9 ps at SS and 10.1 to
+# 14.5 ps at FF (late arrivals). The stage goes in only where it leaves the cluster no later than the
+# latest at both corners. The two corners must be weighed apart, because the cells of the tree scale unevenly
+# between them: on eco-17 the ingress registers arrived 27.9 ps ahead of the latest at SS but 34.4 ps
+# at FF. The fast corner's late arrival is its early one with the derates swapped.
 set port_groups {desc_* line_* smp_* apb_*}
 set port_cells [concat \
     [get_fanout -from [get_ports $port_groups -filter "direction == input"] -flat -only_cells] \
@@ -55,21 +63,74 @@ foreach cell $port_cells {
         lappend port_clock_pins $pin
     }
 }
-proc port_arrivals {pins} {
-    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+set fast_late [expr {1.05 / 0.95}]
+proc corner_arrivals {pin} {
+    list [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_min_rise] * $::fast_late}]
 }
-lassign [port_arrivals $port_clock_pins] earliest latest
-puts [format "eco: %d port registers on clk, arrival %.1f to %.1f ps" [llength $port_clock_pins] $earliest $latest]
+proc arrival_range {pins} {
+    set slow {}
+    set fast {}
+    foreach pin $pins {
+        lassign [corner_arrivals $pin] slow_arrival fast_arrival
+        lappend slow $slow_arrival
+        lappend fast $fast_arrival
+    }
+    list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]
+}
+lassign [arrival_range $port_clock_pins] slow_earliest slow_latest fast_earliest fast_latest
+puts [format "eco: %d port registers on clk, arrival %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+    [llength $port_clock_pins] $slow_earliest $slow_latest $fast_earliest $fast_latest]
 
 set port_window 29.0
-set early_drivers [dict create]
+set stage_delay {22.9 14.5}
+set clusters [dict create]
 foreach pin $port_clock_pins {
-    if {[get_property $pin arrival_max_rise] < $latest - $port_window} {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        dict set early_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend clusters [get_full_name [get_cells -of_objects $driver]] $pin
+}
+set early_drivers [dict create]
+set held_back 0
+dict for {driver pins} $clusters {
+    lassign [arrival_range $pins] slow_first slow_last fast_first fast_last
+    if {$slow_first >= $slow_latest - $port_window && $fast_first >= $fast_latest - $port_window} {
+        continue
+    }
+    if {$slow_last + [lindex $stage_delay 0] <= $slow_latest + 0.5 && $fast_last + [lindex $stage_delay 1] <= $fast_latest + 0.5} {
+        dict set early_drivers $driver 1
+    } else {
+        incr held_back
     }
 }
+puts "eco: [dict size $early_drivers] port clusters early, $held_back more that a stage would make the latest"
+
+# core skew
+# The same stage goes in front of every other cluster that arrives more than 50 ps ahead of the
+# latest sink at SS, so that none of them ends later than the latest and the skew stays near 50 ps.
+set core_window 50.0
+set sinks {}
+foreach pin [get_pins -quiet [all_registers -clock clk -clock_pins]] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sinks $pin
+    }
+}
+foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] {
+    lappend sinks [get_pins [get_full_name $macro]/clk]
+}
+lassign [arrival_range $sinks] core_earliest core_latest
+set core_delays 0
+foreach pin $sinks {
+    if {[get_property $pin arrival_max_rise] < $core_latest - $core_window} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $early_drivers $name]} {
+            dict set early_drivers $name 1
+            incr core_delays
+        }
+    }
+}
+puts [format "eco: %d clock sinks, arrival %.1f to %.1f ps, %d more clusters over %.0f ps early" \
+    [llength $sinks] $core_earliest $core_latest $core_delays $core_window]
+
 set port_delays 0
 foreach driver [dict keys $early_drivers] {
     set driver_inst [$block findInst $driver]
@@ -80,9 +141,16 @@ foreach driver [dict keys $early_drivers] {
     $buffer setLocation {*}[$driver_inst getLocation]
     incr port_delays
 }
-lassign [port_arrivals $port_clock_pins] earliest latest
-puts [format "eco: %d clusters delayed by a buffer, port registers now %.1f to %.1f ps" $port_delays $earliest $latest]
+lassign [arrival_range $port_clock_pins] slow_earliest slow_latest fast_earliest fast_latest
+puts [format "eco: %d clusters delayed by a buffer, port registers now %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+    $port_delays $slow_earliest $slow_latest $fast_earliest $fast_latest]
+lassign [arrival_range $sinks] core_earliest core_latest
+puts [format "eco: clock sinks now %.1f to %.1f ps at SS" $core_earliest $core_latest]
 set_dont_touch [get_cells -quiet eco_clock_port_*]
+
+# the layout program's extraction again for the repairs, whose hold margin was measured on it
+read_spef -corner slow $build/eco/route.spef
+read_spef -corner fast $build/eco/route.spef
 
 # Every trunk net keeps to M6 and M7 when it is routed again, the new stubs included: legalizing
 # around the new buffers moves clock cells, and a trunk net routed again without its layers took
@@ -90,7 +158,15 @@ set_dont_touch [get_cells -quiet eco_clock_port_*]
 source [file dirname [info script]]/trunk_nets.tcl
 keep_trunk_layers $trunk_nets
 
-repair_timing -hold -hold_margin 3
+# The port budgets count from the mean register arrival, which the delayed clusters moved.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# hold repair
+# Hold is repaired here alone, from the extracted wires. On eco-14 the sign-off hold slack of every
+# end within 10 ps of zero was at most 0.58 ps below the slack seen here, so ends under 1 ps are
+# repaired.
+repair_timing -hold -hold_margin 1
 repair_timing -setup
 
 # A hold buffer drove 0.348 ns of slew at sign-off on eco-6, against the kit's 0.32 ns.
@@ -142,6 +218,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 set_dont_touch [get_cells -quiet eco_port_buffer_*]
+
 detailed_placement
 
 # Nets of new or moved cells lose their wires, so that the router draws them again.
@@ -263,6 +340,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/$top.spef
 read_spef -corner slow $build/eco/$top.spef
 read_spef -corner fast $build/eco/$top.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -27,7 +27,6 @@ keep_trunk_layers $trunk_nets
 global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

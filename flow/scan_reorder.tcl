@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # chains as stitched after global placement
 set chains {}
@@ -60,15 +61,73 @@ proc shared_links {chain} {
     return $shared
 }
 
+# clock drivers from the root down to a leaf net
+proc tree_path {net} {
+    set path {}
+    while {![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set path [linsert $path 0 [$inst getName]]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $path
+}
+
+# early arrival at the fast corner, at a clock driver's output
+proc driver_arrival {name} {
+    global driver_arrivals
+    if {![dict exists $driver_arrivals $name]} {
+        set pin [get_pins -quiet $name/Y]
+        if {![llength $pin]} {
+            set pin [get_pins -quiet $name/GCLK]
+        }
+        dict set driver_arrivals $name [get_property $pin arrival_min_rise]
+    }
+    dict get $driver_arrivals $name
+}
+set driver_arrivals [dict create]
+
+# Hold cost of a link between two clusters: the capture clock late and the launch clock early, less
+# the derates on the path that the two share, at the fast corner.
+proc link_cost {from to} {
+    global cluster_arrivals cluster_paths early late
+    set shared 0
+    foreach a [dict get $cluster_paths $from] b [dict get $cluster_paths $to] {
+        if {$a ne $b} {
+            break
+        }
+        set shared [driver_arrival $a]
+    }
+    set launch [dict get $cluster_arrivals $from]
+    set capture [dict get $cluster_arrivals $to]
+    expr {$capture * $late / $early - $launch - $shared * ($late - $early) / $early}
+}
+set early 0.95
+set late 1.05
+
 # The chains were ordered by location before the tree existed, so most neighbours in a chain hang on
-# different leaf buffers, and the skew between them makes the shift path a hold miss. Each chain
-# keeps its flops and its safe last flop, and is walked again cluster by cluster: the nearest
-# unvisited cluster next, its flops by nearest neighbour, the last flop's cluster at the end.
+# different leaf buffers, and the skew between them and the 5% derates on the clock paths that they
+# do not share make the shift path a hold miss. Each chain keeps its flops and its safe last flop,
+# and is walked again cluster by cluster: the next cluster is the nearest one, with every ps of
+# link cost over the free allowance counted as 20 um of chain wire. Within a cluster the flops follow
+# by nearest neighbour, and the last flop's cluster comes at the end.
+set free_cost 5.0
+set wire_per_ps 20.0
+set cluster_arrivals [dict create]
+set cluster_paths [dict create]
 set report [open $build/clock_tree/scan_chains.rpt w]
 set shared_before 0
 set shared_after 0
 set length_before 0
 set length_after 0
+set costly_links 0
 foreach port [lsort -integer [dict keys $chains]] {
     set chain [dict get $chains $port]
     set last [lindex $chain end]
@@ -82,6 +141,23 @@ foreach port [lsort -integer [dict keys $chains]] {
     set final_cluster [leaf_net $last]
 
     set centres [dict create]
+    foreach {net flops} [concat $clusters [list $final_cluster [list $last]]] {
+        if {[dict exists $cluster_paths $net]} {
+            continue
+        }
+        set x 0
+        set y 0
+        set arrival 0
+        foreach flop $flops {
+            lassign [place_of $flop] flop_x flop_y
+            set x [expr {$x + $flop_x}]
+            set y [expr {$y + $flop_y}]
+            set arrival [expr {$arrival + [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]}]
+        }
+        set count [llength $flops]
+        dict set cluster_arrivals $net [expr {$arrival / $count}]
+        dict set cluster_paths $net [tree_path [[[lindex $flops 0] findITerm CLK] getNet]]
+    }
     dict for {net flops} $clusters {
         set x 0
         set y 0
@@ -95,12 +171,28 @@ foreach port [lsort -integer [dict keys $chains]] {
 
     set order {}
     set place [place_of [lindex $chain 0]]
+    set current ""
     while {[dict size $clusters]} {
-        set candidates $centres
-        if {[dict size $candidates] > 1} {
-            dict unset candidates $final_cluster
+        set open $centres
+        if {[dict size $open] > 1} {
+            dict unset open $final_cluster
         }
-        set net [nearest $place $candidates]
+        set best ""
+        set best_score inf
+        dict for {net centre} $open {
+            set cost [expr {$current eq "" ? 0.0 : [link_cost $current $net]}]
+            set score [expr {[distance $place $centre] / double($dbu) + $wire_per_ps * max(0.0, $cost - $free_cost)}]
+            if {$score < $best_score} {
+                set best $net
+                set best_score $score
+                set best_cost $cost
+            }
+        }
+        set net $best
+        if {$best_cost > $free_cost} {
+            incr costly_links
+        }
+        set current $net
         dict unset centres $net
         set members {}
         foreach flop [dict get $clusters $net] {
@@ -113,6 +205,9 @@ foreach port [lsort -integer [dict keys $chains]] {
             dict unset members $flop
             lappend order $flop
         }
+    }
+    if {$current ne "" && $final_cluster ne $current && [link_cost $current $final_cluster] > $free_cost} {
+        incr costly_links
     }
     lappend order $last
     if {[llength $order] != [llength $chain]} {
@@ -135,7 +230,7 @@ foreach port [lsort -integer [dict keys $chains]] {
     }
 }
 close $report
-set dbu [$block getDbUnitsPerMicron]
 puts "scan reorder: chain links on one leaf buffer, $shared_before before and $shared_after after"
+puts "scan reorder: $costly_links links between clusters cost more than $free_cost ps of hold"
 puts [format "scan reorder: chain wire %.0f um before and %.0f um after" \
     [expr {$length_before / double($dbu)}] [expr {$length_after / double($dbu)}]]
