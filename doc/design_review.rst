@@ -50,8 +50,9 @@ First review
        ``smp_valid`` kept its power-up value.
      - serious
      - Every root clock gate is open while the core reset is asserted.
-     - four-state reset run on the RTL and a routed netlist; the sign-off gate simulation from
-       random starts has not run yet
+     - four-state reset run on the RTL and a routed netlist; the sign-off gate simulation of the
+       twelve bench runs on the synthesized and the eco-14 netlists, from random starts and from
+       all ones, passed 24 of 24 items (run record "Release 1.0")
    * - L2
      - A two-beat descriptor with a one-beat line took the next line's first beat as residuals, and
        every later tile decoded from the wrong bits.
