@@ -40,8 +40,10 @@ Each timing view is a library of its own name (``color_decoder_ss``, ``color_dec
 on) with the cell ``color_decoder``. The chip's timing of a mode must read only that mode's views.
 
 The views of release 1.0 come from eco-14, the layout that the sign-off run of the release commit
-rebuilt and passed (see the README). The SPEF is the one that the ECO stage extracts from its final
-database. The kit's extraction rules have one set of values, so the same SPEF serves SS and FF.
+rebuilt and passed (see the README). The figures below come from eco-18, the layout of the flow since
+commit 48fd9ed, which has not had its release run yet. Every input but the two clocks drives one
+buffer at its pin and every output is driven by one, so each port of the views is one cell pin. The
+SPEF is the one that the ECO stage extracts from its final database. The kit's extraction rules have one set of values, so the same SPEF serves SS and FF.
 
 Placement
 ---------
@@ -138,7 +140,8 @@ Clocks and resets
 
 The insertion delay from the clock pins to the block's registers, from the timing views at a rising
 edge of zero slew (the views give it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables
-over the input slew), with the mean register arrival from the same sessions:
+over the input slew), with the mean register arrival from the same sessions, on eco-18. The ``shift``
+views give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -151,18 +154,18 @@ over the input slew), with the mean register arrival from the same sessions:
      - Mean arrival
    * - ``clk``
      - SS
-     - 314.3 ps
-     - 386.8 ps
-     - 349.9 ps
+     - 308.6 ps
+     - 380.1 ps
+     - 338.6 ps
    * - ``clk``
      - FF
-     - 216.8 ps
-     - 272.2 ps
-     - 241.2 ps
+     - 208.5 ps
+     - 269.5 ps
+     - 229.6 ps
    * - ``pclk``
      - SS
-     - 40.7 ps
-     - 43.4 ps
+     - 40.5 ps
+     - 43.6 ps
      - 42.0 ps
    * - ``pclk``
      - FF
@@ -184,7 +187,7 @@ Port timing
 The block was closed with these external delays in ``func``, counted from the mean clock arrival at
 the block's registers: line returns 370 ps in and out, descriptors and samples 300 ps, APB 5 ns. In
 ``shift`` every port has 3 ns. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees
-5 fF. The mean arrival lies 349.9 ps after the ``clk`` pin at SS and 241.2 ps at FF, so a neighbour
+5 fF. The mean arrival lies 338.6 ps after the ``clk`` pin at SS and 229.6 ps at FF (eco-18), so a neighbour
 launching at its own register clock must deliver a line return within 370 ps of that point. The
 delivered SDC of each mode states the budgets against a register of the block whose arrival is
 nearest the mean (``-reference_pin``), which holds only in flat timing with the block's netlist and
@@ -226,7 +229,7 @@ OpenROAD's timer otherwise drops the gates' only rising arc and leaves every reg
 untimed. Both sessions read the mode's constraints unchanged, so in ``shift`` every clock gate is
 open, the scan flops take ``SI`` and the reset bypass is selected.
 
-On eco-14 the abstract passes, and the timing views give:
+On eco-18 the abstract passes, and the timing views give:
 
 .. list-table::
    :header-rows: 1
@@ -240,48 +243,25 @@ On eco-14 the abstract passes, and the timing views give:
    * - ``func`` SS
      - 3,362
      - 124
-     - 10
-     - 16.8 ps
+     - 1
+     - 17.2 ps
    * - ``func`` FF
      - 3,362
      - 124
-     - 9
-     - 8.4 ps
+     - 2
+     - 8.7 ps
    * - ``shift`` SS
      - 3,362
      - 124
-     - 19
-     - 17.0 ps
+     - 9
+     - 17.5 ps
    * - ``shift`` FF
      - 3,362
      - 124
-     - 17
-     - 9.1 ps
+     - 10
+     - 9.0 ps
 
-The port slacks outside the bound in ``func``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Ports
-     - Difference
-     - Cause
-   * - ``apb_wdata[0]``, hold, and setup at FF
-     - 16.8 ps SS and 8.4 ps FF at hold, 1.0 ps FF at setup, the view pessimistic
-     - The layout program's timer, and so the view, keeps a conditional arc of an ``AO332x1`` that
-       the functional mode's constants rule out in the block's timing.
-   * - ``apb_addr[4:2]``, ``apb_sel``, ``apb_enable``, ``apb_write``, setup at SS
-     - 5.4 to 5.8 ps on arcs of 290 to 520 ps, the view pessimistic
-     - Added by the layout program's model writer over its own timing of the same paths, which
-       agrees with the block's within 0.4 ps. At FF the same ports agree within 1.3 ps.
-   * - ``scan_in`` (bits 0, 1, 2, 7 and 9), setup and hold
-     - 1.5 to 4.6 ps, at hold the view optimistic by up to 4.0 ps
-     - These ports drive 5.7 to 18.1 fF of wire straight to hold cells, which the view holds as a
-       lumped pin capacitance, so their driver's delay differs from the block's. These ports carry
-       no function in ``func``.
-
-The port slacks outside the bound in ``shift``:
+The port slacks outside the bound:
 
 .. list-table::
    :header-rows: 1
@@ -290,20 +270,20 @@ The port slacks outside the bound in ``shift``:
    * - Ports
      - Difference
      - Cause
-   * - ``apb_addr[11:4]``, hold
-     - 12.8 to 16.8 ps at SS, 6.6 to 9.1 ps at FF, the view pessimistic
+   * - ``apb_wdata[0]``, hold in both modes, setup at FF
+     - 17.2 ps (``func``) and 17.5 ps (``shift``) at SS hold, 8.7 ps at FF hold, 1.5 and 1.6 ps at FF
+       setup, the view pessimistic
+     - In ``func`` the layout program's timer, and so the view, keeps a conditional arc of an
+       ``AO332x1`` that the mode's constants rule out in the block's timing. The same difference
+       appears in ``shift``, where no pin of that cell is held, so that cause does not explain it all.
+   * - ``apb_addr[11:4]``, hold, ``shift`` only
+     - 12.3 to 16.6 ps at SS, 6.5 to 9.0 ps at FF, the view pessimistic
      - In the ``shift`` view alone. The block's timing of these ports is the same in both modes, and
-       the ``func`` view agrees with it within 0.3 ps.
-   * - ``apb_addr[4:2]``, ``apb_sel``, ``apb_enable``, ``apb_write``, setup at SS
-     - 5.4 to 5.8 ps, the view pessimistic
-     - As in ``func``.
-   * - ``apb_wdata[0]``, setup and hold
-     - 0.9 ps at SS and 1.1 ps at FF at setup, 17.0 ps at SS and 8.4 ps at FF at hold, the view
-       pessimistic
-     - As in ``func``, with the block's timing of the port the same in both modes.
-   * - ``scan_in`` (bits 7 and 9 at SS, bits 0, 1, 2, 7 and 9 at FF), setup and hold
-     - 1.5 to 4.6 ps, at hold the view optimistic by up to 4.0 ps
-     - As in ``func``, the lumped port wire. In ``shift`` these ports carry the scan chains.
+       the ``func`` view agrees with it.
+
+On eco-14, before every port had its buffer, the APB control inputs also missed by 5.4 to 5.8 ps at
+SS setup, and five scan inputs, whose long port wire the view lumped as pin capacitance, by up to
+4.6 ps (10 and 9 misses in ``func``, 19 and 17 in ``shift``).
 
 The chip's timing of these ports must allow for the differences above.
 

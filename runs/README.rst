@@ -221,13 +221,75 @@ Cells are those of the synthesized netlist, or of the ECO netlist without fill, 
      - 0
      - 72%
      - 188,587
+   * - eco-15
+     - routed ECO
+     - trial
+     - +15.4
+     - 0
+     - +5.4
+     - -
+     - 0
+     - 72%
+     - -
+   * - eco-16
+     - routed ECO
+     - trial
+     - +36.2
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 72%
+     - -
+   * - eco-17
+     - routed ECO
+     - trial
+     - +35.0
+     - 0
+     - +3.9
+     - -
+     - 0
+     - 72%
+     - -
+   * - eco-18
+     - routed ECO
+     - 48fd9ed
+     - +35.7
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 72%
+     - 182,063
+   * - eco-19
+     - routed ECO
+     - trial
+     - -38.3
+     - -0.04
+     - -0.0
+     - -
+     - 0
+     - 72%
+     - -
+   * - eco-20
+     - routed ECO
+     - trial
+     - +35.4
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 72%
+     - -
 
 Synthesis rows give the synthesis program's own estimate of the miss, before placement. The skew and
 spread figures of the records up to eco-8 come from the skew check before it read its extraction, so
 they time every wire as zero (see `skew-and-hold.rst`). The records
 below describe the runs that decided something. Eco-10 and eco-11 were trials of the port-register
 step of the ECO stage that were not committed, and eco-13 the same layout as eco-12 with the trunk nets
-shared between the route and ECO stages.
+shared between the route and ECO stages. Eco-15 to eco-17, eco-19 and eco-20 were trials of the hold
+repair, the chain order, the clock steps of the ECO stage, locked port buffers and power recovery
+(run record ``hold-recovery.rst``); their overflow was not read.
 
 - `synthesis-size.rst`: the first synthesis and the decision on ``LANES``
 - `placement-timing.rst`: placed timing from -158 ps to +31.5 ps
@@ -241,3 +303,4 @@ shared between the route and ECO stages.
 - `signoff-eco14.rst`: the whole sign-off run on eco-14 from a clean checkout, SIGNOFF PASS
 - `handoff-views.rst`: the abstract and the timing views of eco-14 against the layout and the block's own timing
 - `release-1.0.rst`: the release run of `make signoff` on commit 330cc08, SIGNOFF PASS, its project checks and the DRC windows of two draws
+- `hold-recovery.rst`: hold cells from 15,170 to 6,441, port buffers, the chain order by hold cost and the ECO's clock balance on OpenROAD's extraction, eco-15 to eco-20

@@ -8,13 +8,26 @@ cycles with four decode lanes. The block is implemented on ASAP7 at 1.35 GHz (SS
 
 ![routed layout, eco-14: macros, units by colour and the clk trunks](runs/layout.png)
 
+## Releases
+
+| Release | Commit | `make signoff` | Layout | Main figures |
+| --- | --- | --- | --- | --- |
+| 1.0 | 330cc08 | SIGNOFF PASS on 28 checks; every project check passed but the timing part of the view check | eco-14 | setup +4.6 ps SS, hold +7.1 ps FF, skew 53.1 / 46.5 ps, port spread 29.6 / 29.5 ps, 15,170 hold cells |
+| 1.1 | not released | not yet run | eco-18, from the flow of commit 48fd9ed | from sign-off's `--only` checks and the project's checks: setup +30.3 ps SS, hold +3.8 ps FF, skew 55.7 / 50.1 ps, port spread 29.0 / 28.7 ps, 6,441 hold cells |
+
 **Release 1.0 is commit 330cc08.** `make signoff` from a clean checkout of that commit, into an empty
 build folder, rebuilt eco-14 (the layout of the flow since commit 9f88f47) and the sign-off command gave
 **SIGNOFF PASS** on all 28 of its checks (run record "Release 1.0"). Every check of the project
 passed in the same run (scan shift, four-state reset, skew and spread at SS and FF, SLVT share, idle
 ratio and the rule report) but the timing part of the hand-off view check, which stands in
-`signoff/pending`, so `make signoff` ended with a failure status. The commits after 330cc08 change
-only documents, run records and the reason text of that pending row.
+`signoff/pending`, so `make signoff` ended with a failure status.
+
+**Release 1.1 is in preparation and not signed off.** Its flow takes the hold cells from 15,170 to
+6,441, puts a buffer at every port and adds timing views of the `shift` mode (run record "Hold cells,
+port buffers and the ECO's clock balance"). The RTL is unchanged. On its layout, eco-18, the sign-off
+command's placement, slack, electrical and power checks passed (`--only`), and the project's skew,
+spread, scan shift, SLVT, idle power and rule checks passed. The release run, one `make signoff` from a
+clean checkout, has not been made, so the targets table below is still release 1.0's.
 
 ## Targets and results
 
@@ -55,36 +68,47 @@ Closed: the specification and reference model, the RTL (frozen, see below), the 
 through the ECO stage to GDS, scan with 16 chains, the constraints of both modes, equivalence of the
 final netlist, sign-off of eco-14, the hand-off views with the integration notes, and release 1.0.
 
-Open: the timing part of the view check. The SS and FF timing views miss its bound on 10 and 9 of
-3,362 port slacks. The causes were traced to how the layout program times and models the block, not
-to the block (run record "Hand-off views"). Neither of the changes tried removed them: an SDC without
-the input drivers gave the same views, and OpenROAD's own timing model differed by up to 74 ps.
+Open:
+
+- The release run of 1.1. Eco-18 has passed sign-off's placement, slack, electrical and power checks
+  and the project's skew, spread, scan shift, SLVT and rule checks, but not yet a whole `make signoff`.
+- Hold cells: 6,441 on eco-18, above the aim of 4,000. Three attempts brought them down from 15,170;
+  what remains sits mostly on register-to-register paths (4,482) and macro inputs (672), where the
+  skew between clusters and the 5% derates on their unshared clock paths exceed the clock-to-output
+  of the launching flop (run record "Hold cells, port buffers and the ECO's clock balance").
+- Leakage and power went up on eco-18: standard-cell leakage by 18% and workload power by 3.0%, from
+  more SLVT cells after the setup repairs (20.45% against 16.23%) and from the 1,685 port buffers. A
+  power recovery step in the ECO stage changed no cell.
+- The timing part of the view check. On eco-18 the `func` views miss its bound on 1 port slack at SS
+  and 2 at FF (`apb_wdata[0]`), and the `shift` views on 9 at SS and 10 at FF (`apb_addr[11:4]` at
+  hold and `apb_wdata[0]`). The port buffers removed the misses of the APB control inputs and the scan
+  inputs. The rest come from how the layout program times and models the block (run record "Hand-off
+  views").
 
 Since the first whole run on eco-6, the fixes were: the skew check now times the routed tree with
 its extracted wires (it had timed every wire as zero, run record "Skew, port-register spread and hold
-buffers"), the scan chains are reordered by clock cluster after the tree (hold cells from 30,670 to
-15,170), the ECO stage delays the early clusters of port registers from the extracted arrivals and
-routes again any trunk net that leaves M6 and M7, and the bumps sit on a 51.84 um grid that a
-103.68 um placement grid keeps aligned for every instance (run record "Bump grid and IR drop").
+buffers"), the scan chains are reordered by clock cluster after the tree, the ECO stage delays the
+early clusters of port registers and routes again any trunk net that leaves M6 and M7, and the bumps
+sit on a 51.84 um grid that a 103.68 um placement grid keeps aligned for every instance (run record
+"Bump grid and IR drop"). For release 1.1: hold is repaired once, in the ECO stage, from the extracted
+wires, the chains follow the hold cost of each link, every port has its buffer, and the ECO stage
+balances the tree on OpenROAD's extraction at both corners.
 
 Weak points that stand, though no target of the specification is missed:
 
-- Margins are thin: setup +4.6 ps at SS (an input to a clock-gate enable), port-register spread
-  29.6 and 29.5 ps against 30 ps.
-- About 15,200 hold cells remain, 8,700 of them on the 7,500 shift paths that still cross two clock
-  clusters, and the ECO stage's 3 ps hold margin adds about 3,500 cells for 11 real misses.
+- Margins are thin on release 1.0: setup +4.6 ps at SS (an input to a clock-gate enable),
+  port-register spread 29.6 and 29.5 ps against 30 ps. On eco-18 setup is +30.3 ps and hold +3.8 ps,
+  the spread 29.0 and 28.7 ps.
 - The mutant with `scan_en` stuck at 0 in the clock gates' test enable survives in the sign-off
   command's mutant run, which uses only the twelve bench runs; the project's `scan_enable` run
   catches it.
 - DRC is sampled on 165 of 825 windows, LVS traces metal only (the kit has no LVS deck), and power,
   IR drop and the SRAM paths rest on the SRAMs' estimated powers and typical views.
 - The IR result holds at the one bump alignment that the 103.68 um placement grid keeps.
-- The timing views miss the view check's bound of 0.5 ps or 1% of the arc on 10 of 3,362 port
-  slacks at SS and 9 at FF (`signoff/pending`). On `apb_wdata[0]` the view is 16.8 ps pessimistic
-  at hold, since the layout program's timer keeps a conditional arc that the mode's constants rule
-  out. On the APB control inputs it is 5.4 to 5.8 ps pessimistic at SS setup, an amount that the
-  model writer adds over the program's own timing. On five scan inputs with long port nets the view
-  lumps the net as pin capacitance, and their hold in `func` reads up to 4.0 ps optimistic.
+- On `apb_wdata[0]` the timing views are up to 17.5 ps pessimistic at hold. In `func` the layout
+  program's timer keeps a conditional arc that the mode's constants rule out; the same difference in
+  `shift`, where that cell has no held pin, is not explained. The `shift` views read
+  `apb_addr[11:4]` up to 16.6 ps pessimistic at hold, where the `func` views agree with the block.
 
 RTL freeze: the RTL is frozen at commit 7047735, with 150,100 cells and 47,741 um2 of cell and macro
 area after synthesis. At 62% utilization and an aspect of 1.3 the core is 244.51 x 317.79 um and the
@@ -94,16 +118,19 @@ a report, a review or a failing test.
 ## Building
 
 `make` builds the layout from synthesis to the ECO stage, the GDS and the layout picture in
-`build/color_decoder/`. A stage is redone when the content of its inputs changes. `make signoff`
+`build/color_decoder/`. Between the route and ECO stages OpenROAD extracts the routed design, and
+the ECO stage balances the clock tree on that extraction. A stage is redone when the content of its inputs changes. `make signoff`
 adds the bump feed points, runs the sign-off command with three jobs (`SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`), and then the project's own checks (`make checks`: scan shift, four-state
 reset, clock skew, SLVT share, idle power and the rule report), all of which run even when one fails.
 
 `make handoff` builds the views for the GPU top level from the final layout into
-`build/color_decoder/handoff`: GDS, abstract LEF, SS and FF timing views, netlist, SPEF, the SDC of
-each mode and the rule report. `make check-views` (part of `make checks`) compares the abstract with
-the netlist, the layout and the reserved tracks, and each timing view with the routed block's own
-timing (see [doc/integration.rst](doc/integration.rst)).
+`build/color_decoder/handoff`: GDS, abstract LEF, SS and FF timing views of each mode (`func` and
+`shift`), netlist, SPEF, the SDC of each mode and the rule report. `make check-views` (part of `make
+checks`) compares the abstract with the netlist, the layout and the reserved tracks, and each timing
+view with the routed block's own timing in its mode (see [doc/integration.rst](doc/integration.rst)).
+`make hold-cells` counts the hold cells by the path that they sit on, and `make port-nets` gives the
+longest routed port net at each edge.
 
 `make -f tb/bench.mk bench` runs the bench's twelve runs of `design.json` on the RTL, as many as the
 sign-off command takes. `bench-directed` runs three more in the same build: `scan_enable` (every root
