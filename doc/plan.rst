@@ -312,20 +312,29 @@ The port registers (ingress, egress, the descriptor register and the APB registe
 within 30 ps of each other at SS and FF, and every register of the core clock within 60 ps. The tree
 builder balances every register of the core clock together, to 30 ps on placement estimates. Routing
 then moves the branches apart, and leaves some clusters of port registers up to 35 ps ahead of the
-latest ones at SS. The ECO stage therefore reads the clock arrivals of the port registers from the
-extracted routed database, and puts a buffer in front of the driver of every cluster whose port
-registers arrive more than 29 ps ahead of the latest. The buffer drives the one input pin beside it
-and adds about 28 ps at SS, so no cluster overtakes the latest one. The new stub nets are trunk nets
-and route on M6 and M7.
+latest ones at SS. The routed design is therefore extracted in OpenROAD, as the skew check and
+sign-off extract it, and the ECO stage reads the clock arrivals from that extraction at SS and FF. It
+puts a buffer in front of the driver of every cluster whose port registers arrive more than 29 ps
+ahead of the latest at either corner, where that leaves the cluster no later than the latest at both,
+and of every cluster more than 50 ps behind the latest register at SS. The buffer drives the one input
+pin beside it and adds 16 to 23 ps at SS and 10 to 15 ps at FF. The new stub nets are trunk nets and
+route on M6 and M7.
+
+Hold is repaired once, in the ECO stage, from the extracted wires, at every end under 1 ps in the
+corner where it fails. Repairs before routing, at estimated wires, added cells of which most were
+not needed once the design was routed.
 
 Scan
 ----
 
 Scan flops replace the flops after the floorplan, and 16 chains are stitched by location after
 global placement. Once the clock tree is built, each chain keeps its flops and its last flop and is
-reordered cluster by cluster (the nearest cluster next, its flops by nearest neighbour), so that most
-shift paths start and end on one leaf buffer. Without this, four of five shift paths crossed two
-clusters, and the skew between them made 16,600 hold buffers at the tree stage. The ``pclk`` domain has its own chain, the core chains are balanced, and no chain
+reordered cluster by cluster, its flops by nearest neighbour, so that most shift paths start and end
+on one leaf buffer. Without this, four of five shift paths crossed two clusters, and the skew between
+them made 16,600 hold buffers at the tree stage. The next cluster is the nearest one, with every ps
+of the link's hold cost over 5 ps counted as 20 um of chain wire. The cost is the capture clock's late
+arrival less the launch clock's early one, less the derates on the clock path that the two clusters
+share, at FF. The ``pclk`` domain has its own chain, the core chains are balanced, and no chain
 ends on a synchronizer's first stage. The reset synchronizer flops are not scanned. In shift mode
 ``scan_en`` and ``test_mode`` are 1 and every clock gate is open through its test enable.
 
@@ -347,7 +356,9 @@ review or a failing test.
 
 Every macro faces its pins (west edge, M4) into a channel of at least 8 um shared by a mirrored pair,
 and the channel holds the hold buffers of the SRAM inputs. Pins sit on M4 on the west and east edges
-and on M5 on the north and south edges. Signals route on M1 to M7 and power on M8 and M9.
+and on M5 on the north and south edges. Every input but the two clocks drives one buffer placed at
+its pin, and every output is driven by one, so that the top sees one cell pin at each port. Signals
+route on M1 to M7 and power on M8 and M9.
 
 The top plan reserves every fourth M6 and M7 track of the kit's track grid, counted from the die
 origin. These carry routing blockages that nothing of the block overlaps, and the top must place the
