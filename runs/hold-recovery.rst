@@ -47,9 +47,10 @@ compared with its worst over sign-off's modes and corners:
 
 Near zero the two agree within 0.6 ps, so the ECO stage now repairs every end under 1 ps, in the
 corner where it fails (the repair times both corners and every mode's paths at once). The cells that
-the earlier stages add at estimated wires were measured on eco-15's routed database: the 10,550 hold
-cells of the clock tree and route stages still had a median of 29 ps of hold slack at their outputs
-(10th percentile 20 ps), so most of them served nothing once the design was routed. The clock tree
+the earlier stages add at estimated wires were measured on a first routing of eco-15 (with the port
+buffers kept from sizing): the 10,107 hold cells of the clock tree and route stages still had a median
+of 29 ps of hold slack at their outputs (10th percentile 20 ps), so most of them served nothing once
+the design was routed. The clock tree
 and route stages now repair no hold, and the ECO stage repairs it once, from the extracted wires.
 
 Attempts
