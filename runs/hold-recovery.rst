@@ -110,6 +110,15 @@ setup +30.3 ps at SS in ``func`` and hold +3.8 ps at FF, where the ECO stage had
    PASS  slack        42 of 42 items passed, 2305 s
    PASS  power        4 of 4 items passed, 2311 s
 
+A second ``--only`` run on eco-18 passed the structure, equivalence and RTL checks (the port buffers
+and the new chain order change the netlist):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  equiv        6 of 6 items passed, 247 s
+   PASS  rtl          6 of 6 items passed, 837 s
+
 Two changes were tried on top of eco-18 and dropped:
 
 - Eco-19 locked the port buffers after their first legalization, to keep them at their pins (the
