@@ -80,8 +80,9 @@ The ECO stage had placed the port registers within 29 ps by its own arrivals. Th
 extraction and OpenROAD's disagree on the tree: over all 49,648 sinks of eco-16, OpenROAD's arrival is
 9.7 ps lower on average, with a standard deviation of 2.1 ps and a range of 17 ps. With OpenROAD's
 SPEF read into the layout program, the two timers agree within 0.2 ps, so the difference lies in the
-extraction. Sign-off reads the egress and ingress port registers 32.1 ps apart and the skew check
-31.8 ps, where the ECO stage had 27.4 ps.
+extraction. Over the sample and line data registers (``smp_data`` and the ingress ``pin_data``),
+sign-off's arrivals spread over 32.1 ps and the skew check's over 31.8 ps, where the ECO stage had
+27.4 ps.
 
 Eco-17 extracts the routed design in OpenROAD before the ECO stage (``flow/extract.tcl``), and the
 ECO stage makes its clock decisions on that extraction. It also delays every cluster more than 50 ps
@@ -122,9 +123,10 @@ and the new chain order change the netlist):
 Two changes were tried on top of eco-18 and dropped:
 
 - Eco-19 locked the port buffers after their first legalization, to keep them at their pins (the
-  longest port net on eco-18 is 42.3 um, on the east edge, where 1,100 buffers share 322 um of
-  edge). The locked buffers kept the egress output registers from their pins: setup -38.3 ps at the
-  flow on ``smp_data[806]``, and a port-register spread of 31.0 ps at SS.
+  longest port net on eco-18 is 42.3 um, on the east edge, where about 1,050 buffers share 322 um of
+  edge). It ended with setup -38.3 ps at the flow on the output ``smp_data[806]`` and a
+  port-register spread of 31.0 ps at SS. The path was not traced; the locked buffers taking the
+  places beside the pins from the egress output registers is the likely cause.
 - Eco-20 added ``repair_timing -recover_power 100 -setup_margin 10`` to the ECO stage, to give back
   the leakage of the SLVT cells that the earlier repairs had added. Its report shows no cell changed.
 
