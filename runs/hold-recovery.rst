@@ -111,14 +111,19 @@ setup +30.3 ps at SS in ``func`` and hold +3.8 ps at FF, where the ECO stage had
    PASS  slack        42 of 42 items passed, 2305 s
    PASS  power        4 of 4 items passed, 2311 s
 
-A second ``--only`` run on eco-18 passed the structure, equivalence and RTL checks (the port buffers
-and the new chain order change the netlist):
+Two more ``--only`` runs on eco-18 passed the structure, equivalence, RTL, routing, LVS, crossing and
+gate-level simulation checks (the port buffers and the new chain order change the netlist). The
+routing check gives 2,626,900 um of wire, against 2,573,970 um on eco-14 in ``runs/signoff.csv``:
 
 .. code-block:: text
 
    PASS  structure    7 of 7 items passed, 89 s
    PASS  equiv        6 of 6 items passed, 247 s
    PASS  rtl          6 of 6 items passed, 837 s
+   PASS  routing      6 of 6 items passed, 2419 s
+   PASS  lvs          7 of 7 items passed, 461 s
+   PASS  crossings    7 of 7 items passed, 498 s
+   PASS  gatesim      24 of 24 items passed, 1456 s
 
 Two changes were tried on top of eco-18 and dropped:
 

@@ -25,7 +25,8 @@ ratio and the rule report) but the timing part of the hand-off view check, which
 **Release 1.1 is in preparation and not signed off.** Its flow takes the hold cells from 15,170 to
 6,441, puts a buffer at every port and adds timing views of the `shift` mode (run record "Hold cells,
 port buffers and the ECO's clock balance"). The RTL is unchanged. On its layout, eco-18, the sign-off
-command's placement, slack, electrical, power, structure, equivalence and RTL checks passed (`--only`),
+command's placement, slack, electrical, power, structure, equivalence, RTL, routing, LVS, crossing and
+gate-level simulation checks passed (`--only`),
 and `make checks` passed all but the timing part of the view check (scan shift, four-state reset,
 skew and spread at SS and FF, SLVT share, idle power and the rule report). The release run, one `make signoff` from a
 clean checkout, has not been made, so the targets table below is still release 1.0's.
@@ -71,7 +72,7 @@ final netlist, sign-off of eco-14, the hand-off views with the integration notes
 
 Open:
 
-- The release run of 1.1. Eco-18 has passed seven of the sign-off command's checks run with `--only`
+- The release run of 1.1. Eco-18 has passed eleven of the sign-off command's checks run with `--only`
   and the project's checks but the view check's timing part, not yet a whole `make signoff`.
 - Hold cells: 6,441 on eco-18, above the aim of 4,000. Three attempts brought them down from 15,170;
   what remains sits mostly on register-to-register paths (4,482) and macro inputs (672), where the
