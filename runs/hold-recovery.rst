@@ -101,7 +101,9 @@ leaves it no later than the latest at both. The skew check passed:
    clk, ff: 49614 sinks, arrival 228.6 to 278.7 ps, skew 50.1 ps (limit 60)
    clk port registers, ff: 1602, arrival 249.9 to 278.7 ps, spread 28.7 ps (limit 30)
 
-Sign-off's slack, electrical, placement and power checks passed on eco-18 (``--only``, 2,311 s), with
+The flow of commit 48fd9ed rebuilt eco-18 byte for byte in the main build folder and in a clean
+clone of the repository (ECO DEF md5 935c73d50bd5649939f9e03fb7451db6). Sign-off's slack,
+electrical, placement and power checks passed on eco-18 (``--only``, 2,311 s), with
 setup +30.3 ps at SS in ``func`` and hold +3.8 ps at FF, where the ECO stage had +4.1 ps:
 
 .. code-block:: text
@@ -124,6 +126,9 @@ routing check gives 2,626,900 um of wire, against 2,573,970 um on eco-14 in ``ru
    PASS  lvs          7 of 7 items passed, 461 s
    PASS  crossings    7 of 7 items passed, 498 s
    PASS  gatesim      24 of 24 items passed, 1456 s
+
+The clocks, DRC, IR, antenna and mutant checks were not run to the end on eco-18, and no whole run
+of the command has been made on it.
 
 Two changes were tried on top of eco-18 and dropped:
 
