@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power_grid scan place clock_tree route eco final picture handoff check-views check-floorplan check-layout signoff-early ci signoff clean FORCE
+.PHONY: all synth floorplan power_grid scan place clock_tree route eco vt final picture handoff check-views check-floorplan check-layout signoff-early ci signoff clean FORCE
 
 all: final picture
 
@@ -34,14 +34,15 @@ inputs_clock_tree := $(BUILD)/place_detail/$(DESIGN_TOP).odb flow/kit.tcl flow/p
 inputs_route := $(BUILD)/clock_tree/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/route.tcl flow/trunk_nets.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_extract := $(BUILD)/route/$(DESIGN_TOP).def flow/extract.tcl
 inputs_eco := $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/extract/$(DESIGN_TOP).spef flow/kit.tcl flow/padding.tcl flow/eco.tcl flow/trunk_nets.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
-inputs_final := $(BUILD)/eco/$(DESIGN_TOP).def flow/stream_gds.py
-inputs_picture := $(BUILD)/eco/$(DESIGN_TOP).def flow/picture.py
-inputs_views := $(BUILD)/eco/$(DESIGN_TOP).odb flow/kit.tcl flow/views.tcl flow/abstract_lef.py
-inputs_timing_ss := $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/timing_view.tcl $(CONSTRAINTS)
+inputs_vt := $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/kit.tcl flow/vt_recovery.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
+inputs_final := $(BUILD)/vt/$(DESIGN_TOP).def flow/stream_gds.py
+inputs_picture := $(BUILD)/vt/$(DESIGN_TOP).def flow/picture.py
+inputs_views := $(BUILD)/vt/$(DESIGN_TOP).odb flow/kit.tcl flow/views.tcl flow/abstract_lef.py
+inputs_timing_ss := $(BUILD)/vt/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/timing_view.tcl $(CONSTRAINTS)
 inputs_timing_ff := $(inputs_timing_ss)
 inputs_timing_shift_ss := $(inputs_timing_ss)
 inputs_timing_shift_ff := $(inputs_timing_ss)
-inputs_sdc_func := $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/kit.tcl flow/mode_sdc.tcl $(CONSTRAINTS)
+inputs_sdc_func := $(BUILD)/vt/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/kit.tcl flow/mode_sdc.tcl $(CONSTRAINTS)
 inputs_sdc_shift := $(inputs_sdc_func)
 
 $(BUILD)/%/inputs.sha256: FORCE
@@ -58,9 +59,10 @@ $(BUILD)/clock_tree/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).odb
 $(BUILD)/route/inputs.sha256: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
 $(BUILD)/extract/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).def
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/extract/$(DESIGN_TOP).spef
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
-$(BUILD)/picture/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).def
-$(foreach stage,views timing_ss timing_ff timing_shift_ss timing_shift_ff sdc_func sdc_shift,$(BUILD)/$(stage)/inputs.sha256): $(BUILD)/eco/$(DESIGN_TOP).odb
+$(BUILD)/vt/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).odb
+$(BUILD)/final/inputs.sha256: $(BUILD)/vt/$(DESIGN_TOP).def
+$(BUILD)/picture/inputs.sha256: $(BUILD)/vt/$(DESIGN_TOP).def
+$(foreach stage,views timing_ss timing_ff timing_shift_ss timing_shift_ff sdc_func sdc_shift,$(BUILD)/$(stage)/inputs.sha256): $(BUILD)/vt/$(DESIGN_TOP).odb
 
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN_TOP).v
@@ -110,14 +112,20 @@ eco: $(BUILD)/eco/$(DESIGN_TOP).odb
 $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).def $(BUILD)/eco/$(DESIGN_TOP).v $(BUILD)/eco/$(DESIGN_TOP).spef &: $(BUILD)/eco/inputs.sha256
 	$(layout) $(call run_pnr,eco,flow/eco.tcl)
 
-# hand-off layout: the ECO's database as DEF and GDS
+# leakage recovery: thresholds raised where setup slack allows
+# The swaps keep every outline and pin, so the ECO's extraction stays that of the final layout.
+vt: $(BUILD)/vt/$(DESIGN_TOP).odb
+$(BUILD)/vt/$(DESIGN_TOP).odb $(BUILD)/vt/$(DESIGN_TOP).def $(BUILD)/vt/$(DESIGN_TOP).v &: $(BUILD)/vt/inputs.sha256
+	$(layout) $(call run_pnr,vt,flow/vt_recovery.tcl)
+
+# hand-off layout: the final database as DEF and GDS
 kit_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 kit_gds := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 final: $(BUILD)/final/$(DESIGN_TOP).gds
 $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).def &: $(BUILD)/final/inputs.sha256
-	cp $(BUILD)/eco/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).def
+	cp $(BUILD)/vt/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).def
 	klayout -zz -r flow/stream_gds.py -rd design=$(BUILD)/final/$(DESIGN_TOP).def -rd out=$@ \
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(kit_lefs)" -rd gds="$(kit_gds)" \
 	    > $(BUILD)/final/stream.log 2>&1 || { tail -20 $(BUILD)/final/stream.log; exit 1; }
@@ -125,7 +133,7 @@ $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).def &: $(BUILD)/fi
 # picture of the routed design
 picture: $(BUILD)/picture/$(DESIGN_TOP).png
 $(BUILD)/picture/$(DESIGN_TOP).png: $(BUILD)/picture/inputs.sha256
-	klayout -zz -r flow/picture.py -rd design=$(BUILD)/eco/$(DESIGN_TOP).def -rd out=$@ -rd lefs="$(kit_lefs)" \
+	klayout -zz -r flow/picture.py -rd design=$(BUILD)/vt/$(DESIGN_TOP).def -rd out=$@ -rd lefs="$(kit_lefs)" \
 	    > $(BUILD)/picture/picture.log 2>&1 || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
 
 # hand-off views of the final layout
@@ -155,7 +163,7 @@ $(BUILD)/timing_%/$(DESIGN_TOP).lib: $(BUILD)/timing_%/inputs.sha256
 $(BUILD)/sdc_%/$(DESIGN_TOP).sdc: $(BUILD)/sdc_%/inputs.sha256
 	VIEW_MODE=$* SDC_FILE=constraints/$(DESIGN_TOP)_$*.sdc $(call run_pnr,sdc_$*,flow/mode_sdc.tcl)
 
-$(BUILD)/rules/rule_report.txt: $(BUILD)/eco/$(DESIGN_TOP).def scripts/rule_report.py
+$(BUILD)/rules/rule_report.txt: $(BUILD)/vt/$(DESIGN_TOP).def scripts/rule_report.py
 	@mkdir -p $(@D)
 	openroad -python -no_splash scripts/rule_report.py $< $@ > $(@D)/rule_report.log 2>&1 \
 	    || { cat $@; exit 1; }

@@ -385,3 +385,11 @@ from the block's origin, each rail has a column within 34 um of the west and eas
 within 32 um of the south and north edges. The plan's first bumps (50 um, first VDD and VSS columns
 25 and 50 um from the west edge) met no such grid short of 21.6 mm, and left the first VSS column
 50 um from the west edge, beside the line-store macros, where the drop is highest.
+
+Thresholds
+----------
+
+Synthesis and the repairs choose among RVT, LVT and SLVT cells, with at most 35% of the cells in
+SLVT. After the ECO stage, each logic cell is moved to the highest threshold at which every path
+through it keeps 20 ps of setup slack at SS. Registers and the clock network keep the thresholds
+that synthesis and the tree builder gave them, since their delays set the skew and the hold slack.

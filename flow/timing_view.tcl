@@ -14,7 +14,7 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram_256x64 fakeram_256x128} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $build/eco/$top.odb
+read_db $build/vt/$top.odb
 
 # The clock ports stay undriven (TIMING_VIEW), since a driver there would count into every arc.
 set ::env(TIMING_VIEW) 1

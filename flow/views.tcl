@@ -1,6 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 
-read_db $build/eco/$top.odb
+read_db $build/vt/$top.odb
 set block [ord::get_db_block]
 
 # netlist without the fill, decap and tap cells, which carry no signal

@@ -1,4 +1,4 @@
-FINAL_STAGE ?= eco
+FINAL_STAGE ?= vt
 FINAL_NETLIST ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN_TOP).v
 FINAL_DEF ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN_TOP).def
 SCAN_REPORT ?= $(BUILD)/clock_tree/scan_chains.rpt
