@@ -281,6 +281,16 @@ Cells are those of the synthesized netlist, or of the ECO netlist without fill, 
      - 0
      - 72%
      - -
+   * - vt-1
+     - threshold swaps
+     - 1d0be70
+     - +19.4
+     - 0
+     - +4.1
+     - -
+     - -
+     - 72%
+     - 182,063
 
 Synthesis rows give the synthesis program's own estimate of the miss, before placement. The skew and
 spread figures of the records up to eco-8 come from the skew check before it read its extraction, so
@@ -304,3 +314,4 @@ repair, the chain order, the clock steps of the ECO stage, locked port buffers a
 - `handoff-views.rst`: the abstract and the timing views of eco-14 against the layout and the block's own timing
 - `release-1.0.rst`: the release run of `make signoff` on commit 330cc08, SIGNOFF PASS, its project checks and the DRC windows of two draws
 - `hold-recovery.rst`: hold cells from 15,170 to 6,441, port buffers, the chain order by hold cost and the ECO's clock balance on OpenROAD's extraction, eco-15 to eco-20
+- `leakage-recovery.rst`: the threshold swaps after the ECO stage, standard-cell leakage from 0.910 to 0.462 mW on eco-18 (vt-1)
