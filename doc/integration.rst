@@ -273,13 +273,14 @@ The port slacks outside the bound:
    * - ``apb_wdata[0]``, hold in both modes, setup at FF
      - 17.2 ps (``func``) and 17.5 ps (``shift``) at SS hold, 8.7 ps at FF hold, 1.5 and 1.6 ps at FF
        setup, the view pessimistic
-     - In ``func`` the layout program's timer, and so the view, keeps a conditional arc of an
-       ``AO332x1`` that the mode's constants rule out in the block's timing. The same difference
-       appears in ``shift``, where no pin of that cell is held, so that cause does not explain it all.
+     - The port net drives two inputs of one ``AO332x1`` (B2 and B3). The layout program's timer,
+       and so the view, shortens the cell's delay for inputs that switch together (19.7 ps against
+       36.5 ps from B2 to Y at SS), which the block's timing does not do.
    * - ``apb_addr[11:4]``, hold, ``shift`` only
      - 12.3 to 16.6 ps at SS, 6.5 to 9.0 ps at FF, the view pessimistic
-     - In the ``shift`` view alone. The block's timing of these ports is the same in both modes, and
-       the ``func`` view agrees with it.
+     - In the ``shift`` view alone. The layout program and OpenROAD time these paths alike (114.5 ps
+       of hold slack on ``apb_addr[5]`` at SS), so the difference arises where the view is written.
+       The ``func`` view agrees with the block.
 
 On eco-14, before every port had its buffer, the APB control inputs also missed by 5.4 to 5.8 ps at
 SS setup, and five scan inputs, whose long port wire the view lumped as pin capacitance, by up to

@@ -79,6 +79,11 @@ values are not the sign-off figures.
 Causes of the misses
 --------------------
 
+Correction, from a later trace on vt-1: the ``apb_wdata[0]`` miss below is not caused by case
+analysis. No pin of the ``AO332x1`` is held in either mode; the port net drives both B2 and B3, and
+the layout program's timer shortens the delay of inputs that switch together, which OpenROAD does not
+(19.71 ps against 36.47 ps at SS, in both modes). See the tool notes, section "Timing views".
+
 The misses were traced again on the eco-14 database of the release run, with the views written from
 it at each corner alone and the check run by hand in a scratch folder. It gave the same 10 misses at
 SS. The layout program's own timing of each port was set beside OpenROAD's and beside the view:

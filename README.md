@@ -107,10 +107,11 @@ Weak points that stand, though no target of the specification is missed:
 - DRC is sampled on 165 of 825 windows, LVS traces metal only (the kit has no LVS deck), and power,
   IR drop and the SRAM paths rest on the SRAMs' estimated powers and typical views.
 - The IR result holds at the one bump alignment that the 103.68 um placement grid keeps.
-- On `apb_wdata[0]` the timing views are up to 17.5 ps pessimistic at hold. In `func` the layout
-  program's timer keeps a conditional arc that the mode's constants rule out; the same difference in
-  `shift`, where that cell has no held pin, is not explained. The `shift` views read
-  `apb_addr[11:4]` up to 16.6 ps pessimistic at hold, where the `func` views agree with the block.
+- On `apb_wdata[0]` the timing views are up to 17.5 ps pessimistic at hold: the port net drives two
+  inputs of one cell, and the layout program's timer shortens the delay of inputs that switch
+  together, where the block's timing does not. The `shift` views read `apb_addr[11:4]` up to 16.6 ps
+  pessimistic at hold, where both timers agree on the block's paths and the `func` views agree with
+  the block; the cause lies in how the view is written and was not found.
 
 RTL freeze: the RTL is frozen at commit 7047735, with 150,100 cells and 47,741 um2 of cell and macro
 area after synthesis. At 62% utilization and an aspect of 1.3 the core is 244.51 x 317.79 um and the
