@@ -314,4 +314,5 @@ repair, the chain order, the clock steps of the ECO stage, locked port buffers a
 - `handoff-views.rst`: the abstract and the timing views of eco-14 against the layout and the block's own timing
 - `release-1.0.rst`: the release run of `make signoff` on commit 330cc08, SIGNOFF PASS, its project checks and the DRC windows of two draws
 - `hold-recovery.rst`: hold cells from 15,170 to 6,441, port buffers, the chain order by hold cost and the ECO's clock balance on OpenROAD's extraction, eco-15 to eco-20
+- `release-1.1.rst`: the release run of `make signoff` on commit f7d1f7e, SIGNOFF PASS, its project checks and the figures that moved since release 1.0
 - `leakage-recovery.rst`: the threshold swaps after the ECO stage, standard-cell leakage from 0.910 to 0.462 mW on eco-18 (vt-1)

@@ -104,3 +104,27 @@ and the rule report. The timing part of the view check missed on the same ports 
 amounts as on eco-18 (``apb_wdata[0]`` in both modes and ``apb_addr[11:4]`` in ``shift``: 1 port
 slack at SS and 2 at FF in ``func``, 9 and 10 in ``shift``). ``make eqcheck`` proved the vt-1
 netlist equal to the RTL in 53 s.
+
+Sign-off checks on vt-1
+-----------------------
+
+The sign-off command ran on the vt-1 layout with ``--only`` and its own output folders, beside the
+release 1.1 run: slack and electrical first, then placement, structure, LVS, equivalence, gate-level
+simulation, power and IR drop.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2841 s
+   PASS  slack        42 of 42 items passed, 2845 s
+   PASS  placement    4 of 4 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  lvs          7 of 7 items passed, 360 s
+   PASS  equiv        6 of 6 items passed, 557 s
+   PASS  gatesim      24 of 24 items passed, 1382 s
+   PASS  power        4 of 4 items passed, 1804 s
+
+Sign-off reads setup +11.8 ps at ``func`` SS (an enable of a root clock gate, from the core reset
+synchronizer) and hold +3.8 ps at FF. Setup is thus 7.6 ps below the layout program's +19.4 ps,
+more than the 5.4 ps on eco-18, and still above release 1.0's +4.6 ps. The IR drop check had not
+ended when this record was written, and routing, DRC, crossings, clocks, mutants and a whole
+``make signoff`` were not run on vt-1.
