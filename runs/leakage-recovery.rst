@@ -122,9 +122,10 @@ simulation, power and IR drop.
    PASS  equiv        6 of 6 items passed, 557 s
    PASS  gatesim      24 of 24 items passed, 1382 s
    PASS  power        4 of 4 items passed, 1804 s
+   PASS  ir           2 of 2 items passed, 2174 s
 
 Sign-off reads setup +11.8 ps at ``func`` SS (an enable of a root clock gate, from the core reset
 synchronizer) and hold +3.8 ps at FF. Setup is thus 7.6 ps below the layout program's +19.4 ps,
-more than the 5.4 ps on eco-18, and still above release 1.0's +4.6 ps. The IR drop check had not
-ended when this record was written, and routing, DRC, crossings, clocks, mutants and a whole
-``make signoff`` were not run on vt-1.
+more than the 5.4 ps on eco-18, and still above release 1.0's +4.6 ps. IR drop is 1.86% on VDD and 1.75% on VSS
+(1.86% and 1.79% on eco-18). Routing, DRC, crossings, clocks, mutants and a whole ``make signoff``
+were not run on vt-1.

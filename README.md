@@ -30,7 +30,7 @@ rule report) but the timing part of the hand-off view check, which stands in `si
 moves logic cells to LVT or RVT where 20 ps of setup slack remains (run record "Leakage recovery by
 threshold swaps"). On eco-18 (vt-1) it takes the idle-run leakage from 0.910 to 0.462 mW, below
 release 1.0's 0.769 mW, the workload power from 144.149 to 140.148 mW and the SLVT share from 20.45%
-to 5.87%. On vt-1 eight of the sign-off command's checks passed with `--only` (setup +11.8 ps at
+to 5.87%. On vt-1 nine of the sign-off command's checks passed with `--only` (setup +11.8 ps at
 SS, hold +3.8 ps at FF), and `make checks` passed as on eco-18. A whole `make signoff`
 of it has not been run, so `make` on this commit builds a layout that is not the release's.
 
@@ -75,8 +75,8 @@ final netlist, the hand-off views of both modes with the integration notes, and 
 Open:
 
 - A whole `make signoff` of the flow with the threshold stage (vt-1). On vt-1 the command's slack,
-  electrical, placement, structure, LVS, equivalence, gate-level simulation and power checks passed
-  with `--only`, and the project's checks passed as on eco-18; IR drop, routing, DRC and the rest have
+  electrical, placement, structure, LVS, equivalence, gate-level simulation, power and IR checks
+  passed with `--only`, and the project's checks passed as on eco-18; routing, DRC and the rest have
   not run on it (run record "Leakage recovery by threshold swaps").
 - Hold cells: 6,441 on eco-18, above the aim of 4,000. Three attempts brought them down from 15,170;
   what remains sits mostly on register-to-register paths (4,482) and macro inputs (672), where the
