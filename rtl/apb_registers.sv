@@ -33,6 +33,8 @@ module apb_registers #(
   logic        acknowledge_seen;
   logic        configured_seen;
   logic        core_reset_seen;
+  logic [1:0]  settle;
+  logic        samples_valid;
 
   logic [1:0]  control;
   logic        control_dirty;
@@ -73,13 +75,25 @@ module apb_registers #(
     .data_out (core_reset_seen)
   );
 
+  // The synchronizer outputs hold real samples from the second edge after
+  // reset. Until then an access that needs the core waits, and the handshake
+  // stays in DRAIN.
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      settle <= 2'b00;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
+  assign samples_valid = settle[1];
+
   // access decode
   assign access = apb_sel && apb_enable && !ready_register;
   assign word = apb_addr[11:2];
   assign needs_core = word == 10'd1 || word == 10'd2 || word == 10'd3;
   assign known = word <= 10'd4;
   assign local_access = access && !needs_core;
-  assign core_refused = access && needs_core && core_reset_seen;
+  assign core_refused = access && needs_core && samples_valid && core_reset_seen;
   assign core_answer = access && serving_access && handshake == WAIT && acknowledge_seen && !core_reset_seen;
 
   always_comb begin
@@ -136,7 +150,7 @@ module apb_registers #(
           end
         end
         default: begin
-          if (!acknowledge_seen)
+          if (samples_valid && !acknowledge_seen)
             handshake <= IDLE;
         end
       endcase

@@ -61,6 +61,7 @@ module color_decoder #(
   logic                  acknowledge;
   logic [31:0]           read_value;
   logic                  configured;
+  logic                  core_in_reset;
   logic                  refresh_pending;
   logic                  allow;
   logic                  gate_off;
@@ -181,7 +182,7 @@ module color_decoder #(
     .acknowledge      (acknowledge),
     .read_value       (read_value),
     .configured       (configured),
-    .core_in_reset    (!core_reset_n),
+    .core_in_reset    (core_in_reset),
     .refresh_pending  (refresh_pending)
   );
 
@@ -195,6 +196,7 @@ module color_decoder #(
     .acknowledge      (acknowledge),
     .read_value       (read_value),
     .configured       (configured),
+    .in_reset         (core_in_reset),
     .refresh_pending  (refresh_pending),
     .allow            (allow),
     .gate_off         (gate_off),

@@ -10,6 +10,7 @@ module core_registers (
   output logic        acknowledge,
   output logic [31:0] read_value,
   output logic        configured,
+  output logic        in_reset,
   input  logic        refresh_pending,
 
   output logic        allow,
@@ -28,6 +29,8 @@ module core_registers (
 
   logic        request_seen;
   logic        refresh_seen;
+  logic [1:0]  settle;
+  logic        samples_valid;
   logic        act;
   logic        enable;
   logic [3:0]  status;
@@ -49,14 +52,35 @@ module core_registers (
     .data_out (refresh_seen)
   );
 
+  // synchronizer outputs hold real samples from the second edge after reset
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      settle <= 2'b00;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
+  assign samples_valid = settle[1];
+
+  // A request that is still up after a reset may have been answered before
+  // it, and the APB side may be taking that answer. The core therefore stays
+  // in reset towards the APB side until it samples the request low, and the
+  // APB side ends such an access with an error.
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      in_reset <= 1'b1;
+    else if (samples_valid && !request_seen)
+      in_reset <= 1'b0;
+  end
+
   // the command is held while the request is up, so it is read here as is
-  assign act = request_seen && !acknowledge;
+  assign act = request_seen && !acknowledge && !in_reset;
 
   always_ff @(posedge clock) begin
     if (!reset_n)
       acknowledge <= 1'b0;
     else
-      acknowledge <= request_seen;
+      acknowledge <= request_seen && !in_reset;
   end
 
   // core copy of CONTROL

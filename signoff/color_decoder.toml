@@ -88,8 +88,8 @@ reason = "the APB reset is asserted asynchronously and released by its two-flop 
 # handshake and status levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.refresh_pending", "u_apb.request", "u_core.acknowledge", "u_core.configured", "u_core_reset.stages[1]"]
-reason = "request, acknowledge, refresh and configured levels and the core's reset state each cross in a two-flop bit synchronizer"
+from = ["u_apb.refresh_pending", "u_apb.request", "u_core.acknowledge", "u_core.configured", "u_core.in_reset"]
+reason = "request, acknowledge, refresh and configured levels and the core's reset state each cross in a two-flop bit synchronizer, whose output is used only from the second edge after its own domain's reset"
 
 # data held stable under the handshake
 [[crossing]]
@@ -100,4 +100,4 @@ reason = "the command is held while the request is up and is used only after the
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.read_value"]
-reason = "the read value is held while the acknowledge is up and is taken only after the synchronized acknowledge rises"
+reason = "the read value is written only when the core acts on a request, and after a core reset the core acts on no request until it has sampled the request low, so the value is held from the acknowledge until the pclk side has taken it and dropped the request"

@@ -16,7 +16,8 @@ BENCH_LANES ?=
 BENCH_FLAGS := $(BENCH_DEFINES) $(if $(BENCH_LANES),-DBENCH_LANES=$(BENCH_LANES))
 
 # directed runs beyond the twelve of design.json, which is as many as the sign-off command takes
-BENCH_DIRECTED := +test=scan_enable +test=status_collision +test=snapshot_collision
+BENCH_DIRECTED := +test=scan_enable +test=status_collision +test=snapshot_collision +test=apb_release \
+    +test=answer_reset
 
 # the reduced variant, LANES = 2, in a build of its own
 BENCH_LANES2_DIR ?= build/bench_lanes2

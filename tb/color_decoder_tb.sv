@@ -2268,6 +2268,262 @@ module color_decoder_tb;
     expect_quiet_registers(4'b0, "after the snapshots");
   endtask
 
+  // APB reset of one to three pclk edges with the core running and configured, then a core access whose setup phase
+  // lies in the cycle in which presetn rises (cycle 1) or in one of the four after it. Each access must complete
+  // normally (interface, Resets, First cycle after a reset).
+  task automatic run_apb_release();
+    int column;
+    column = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int setup = 1; setup <= 5; setup++) begin
+        tile t;
+        apb_transfer transfer;
+        bit [31:0] expected;
+        int low;
+        int waits;
+        string action;
+        string what;
+
+        // a sticky predictor error and a nonzero TILES
+        t = new_tile(column, 0, 1);
+        set_predictor(t, $urandom_range(7), 3);
+        offer_queue.push_back(t);
+        column++;
+        wait_drained("predictor error tile");
+        expected = kind == 0 ? 32'(accepted_log.size()) : 32'h0000_0101;
+        wait_cycles(20);
+
+        // reset, released half a nanosecond after an edge
+        low = 1 + (kind + setup) % 3;
+        assert_apb_reset();
+        repeat (low) @(posedge pclk);
+        #(0.5);
+        presetn = 1'b1;
+
+        // setup phase driven just after the edge that starts its cycle
+        if (setup == 1)
+          #(APB_DRIVE_DELAY - 0.5);
+        else begin
+          repeat (setup - 1) @(posedge pclk);
+          #(APB_DRIVE_DELAY);
+        end
+        case (kind)
+          0: transfer = new_transfer(0, ADDRESS_TILES, 0, 1);
+          1: transfer = new_transfer(0, ADDRESS_STATUS, 0, 1);
+          default: transfer = new_transfer(1, ADDRESS_STATUS, 32'h1, 1);
+        endcase
+        apb_access(transfer);
+
+        action = transfer.write ? "write of" : "read of";
+        what = $sformatf("%s %h set up in cycle %0d after presetn rose, %0d edges low", action, transfer.address,
+                         setup, low);
+        waits = transfer.abandoned ? -1 : int'((transfer.completed - transfer.sampled) / PCLK_PERIOD) - 1;
+        $display("apb_release: %s: %0d wait states, slverr %b, data %h", what, waits, transfer.slverr, transfer.rdata);
+        if (transfer.abandoned)
+          fail({what, ": abandoned"});
+        else if (transfer.slverr !== 1'b0)
+          fail($sformatf("%s: apb_slverr, data %h", what, transfer.rdata));
+        else if (!transfer.write && transfer.rdata !== expected)
+          fail($sformatf("%s: data %h, expected %h", what, transfer.rdata, expected));
+        if (transfer.write)
+          expect_register(ADDRESS_STATUS, 32'h0000_0100, {what, ": STATUS"});
+        wait_desc_ready({what, ": CONTROL refresh"});
+      end
+    expect_register(ADDRESS_TILES, accepted_log.size(), "TILES after the APB releases");
+    expect_register(ADDRESS_ERRORS, errored_since(0), "ERRORS after the APB releases");
+    expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after the APB releases");
+  endtask
+
+  // The core acts on a request again at the fifth clk edge after a core reset asserted just before an edge: two edges
+  // of reset release, then ACT_EDGES.
+  localparam int REANSWER_EDGES = 2 + ACT_EDGES;
+
+  // From the first pclk edge at which the acknowledge synchronizer's first stage holds 1 for the waiting access to the
+  // edge that loads apb_rdata, counts the clk edges at which the core's read value changed. Both are sampled in the
+  // middle of a cycle. Without the probes nothing is watched and both edges come back as -1.
+  task automatic watch_answer(output realtime sample_time, output realtime load_time, output int changes,
+                              output realtime first_change);
+    realtime sample;
+    realtime load;
+    realtime change_times [$];
+    bit [31:0] value;
+    sample = -1;
+    load = -1;
+    changes = 0;
+    first_change = -1;
+`ifdef BENCH_PROBES
+    fork
+      begin
+        do
+          @(negedge pclk);
+        while (dut.u_apb.u_acknowledge.first_stage !== 1'b1 && dut.u_apb.ready_register !== 1'b1);
+        if (dut.u_apb.ready_register !== 1'b1)
+          sample = $realtime - PCLK_PERIOD / 2;
+        while (dut.u_apb.ready_register !== 1'b1)
+          @(negedge pclk);
+        load = $realtime - PCLK_PERIOD / 2;
+      end
+      begin
+        value = dut.u_core.read_value;
+        while (load < 0) begin
+          @(negedge clk);
+          if (dut.u_core.read_value !== value) begin
+            change_times.push_back(edge_time);
+            value = dut.u_core.read_value;
+          end
+        end
+      end
+    join
+    foreach (change_times[i])
+      if (sample >= 0 && change_times[i] > sample && change_times[i] < load) begin
+        if (changes == 0)
+          first_change = change_times[i];
+        changes++;
+      end
+`endif
+    sample_time = sample;
+    load_time = load;
+  endtask
+
+  int answer_refusals = 0;
+
+  // One TILES read with a core reset of one clk edge aimed at it, either a number of clk edges after the APB side's
+  // first acknowledge sample or, with early set, that many edges after the core's answer. Gives whether the reset
+  // landed where it was aimed.
+  task automatic aim_answer_reset(int offset, bit early, output bit hit);
+    apb_transfer transfer;
+    longint predicted;
+    longint reset_edge;
+    realtime request_time;
+    realtime sample_time;
+    realtime load_time;
+    realtime reset_time;
+    realtime first_change;
+    int changes;
+    int unsigned count_before;
+    bit answered;
+    bit [31:0] rdata;
+    bit slverr;
+    bit abandoned;
+    string verdict;
+
+    // tiles first, so that the core reset changes TILES
+    queue_surface(aim_column, 4, 1, 50, 0);
+    aim_column = aim_column >= 196 ? 120 : aim_column + 4;
+    wait_drained("tiles before the aim");
+    wait_cycles(20);
+    count_before = accepted_log.size();
+
+    // the first acknowledge sample is one pclk period after the request edge
+    transfer = new_transfer(0, ADDRESS_TILES, 0);
+    answered = 0;
+    launch_aimed(transfer, -1, predicted, request_time);
+    fork
+      watch_answer(sample_time, load_time, changes, first_change);
+      begin
+        if (early) begin
+          while (cycle < predicted + offset - 2)
+            @(negedge clk);
+        end else begin
+          #(request_time + PCLK_PERIOD - $realtime);
+          repeat (offset - 1) @(posedge clk);
+        end
+        assert_core_reset();
+`ifdef BENCH_PROBES
+        answered = dut.u_core.acknowledge === 1'b1;
+`endif
+        @(posedge clk);
+        #(0.01);
+        reset_edge = cycle;
+        reset_time = edge_time;
+        release_core_reset();
+      end
+    join
+    wait (apb_finished == apb_issued);
+
+    // the core's acknowledge was up at the reset edge
+    if (early)
+      hit = answered && reset_time < request_time + PCLK_PERIOD;
+    else
+      hit = answered && sample_time >= 0 && reset_time > sample_time
+            && reset_time + REANSWER_EDGES * period_ns < load_time;
+    verdict = hit ? "hit" : "missed";
+    $display("aim: answer at edge %0d, core reset at edge %0d (%0.3f ns), acknowledge sample at %0.3f ns, apb_rdata loaded at %0.3f ns: %s",
+             predicted, reset_edge, reset_time, sample_time, load_time, verdict);
+    $display("answer_reset: read_value changed %0d times in the window (first at %0.3f ns), slverr %b, data %0d, %0d before the reset",
+             changes, first_change, transfer.slverr, transfer.rdata, count_before);
+    if (sample_time >= 0 && load_time < 0)
+      fail("bench: apb_rdata not seen loaded after the acknowledge sample");
+    if (changes > 0)
+      fail($sformatf("read_value changed %0d times between the acknowledge sample at %0.3f ns and the load of apb_rdata at %0.3f ns, first at %0.3f ns",
+                     changes, sample_time, load_time, first_change));
+    if (transfer.abandoned)
+      fail("TILES read across the aimed core reset abandoned");
+    // A reset before the sample may be answered again after it, with the count cleared. After the sample only the
+    // count before the reset will do.
+    else if (transfer.slverr ? transfer.rdata !== '0
+             : transfer.rdata !== count_before && !(early && transfer.rdata === '0))
+      fail($sformatf("TILES read across the aimed core reset: slverr %b, data %0d, %0d before the reset",
+                     transfer.slverr, transfer.rdata, count_before));
+    if (transfer.slverr)
+      answer_refusals++;
+
+    // the handshake goes on: CONTROL again, then a core read
+    wait_desc_ready("after the aimed core reset");
+    apb_read(ADDRESS_TILES, rdata, slverr, abandoned);
+    if (abandoned || slverr || rdata !== '0)
+      fail($sformatf("TILES read after the aimed core reset: slverr %b, data %h", slverr, rdata));
+  endtask
+
+  // A TILES read that the core has answered meets a core reset of one clk edge. From the APB side's first acknowledge
+  // sample to the load of apb_rdata the core's read value must hold, the read ends normally with the count before the
+  // reset or with apb_slverr, and the handshake goes on working. The main aims put the reset after that sample, so
+  // that a second answer of the core would land before the load; two more put it between the core's answer and the
+  // sample.
+  task automatic run_answer_reset();
+    int offsets [8] = '{2, 5, 8, 11, 14, 17, 19, 21};
+    int early_offsets [2] = '{2, 5};
+    int hits;
+
+    if (!probe_present) begin
+      fail("answer_reset: no probes in this build, the core's read value cannot be watched");
+      return;
+    end
+
+    hits = 0;
+    foreach (offsets[aim]) begin
+      bit hit;
+      hit = 0;
+      for (int attempt = 0; attempt < AIM_TRIES && !hit; attempt++)
+        aim_answer_reset(offsets[aim] - 3 * attempt + aim_skew, 0, hit);
+      hits += hit;
+      if (!hit)
+        fail($sformatf("aim missed: no core reset %0d edges after the acknowledge sample in %0d tries", offsets[aim],
+                       AIM_TRIES));
+    end
+    $display("answer_reset: %0d of %0d aims put the core reset between the acknowledge sample and the load", hits,
+             $size(offsets));
+
+    hits = 0;
+    foreach (early_offsets[aim]) begin
+      bit hit;
+      hit = 0;
+      for (int attempt = 0; attempt < AIM_TRIES && !hit; attempt++)
+        aim_answer_reset(early_offsets[aim] + attempt + aim_skew, 1, hit);
+      hits += hit;
+      if (!hit)
+        fail($sformatf("aim missed: no core reset between the answer and the acknowledge sample in %0d tries",
+                       AIM_TRIES));
+    end
+    $display("answer_reset: %0d of %0d aims put the core reset between the answer and the acknowledge sample, %0d reads in all ended with apb_slverr",
+             hits, $size(early_offsets), answer_refusals);
+
+    // the block still decodes and counts
+    queue_surface(200, 8, 2, 50, 0);
+    wait_drained("tiles after the aimed core resets");
+    expect_quiet_registers(errors_since(0), "after the aimed core resets");
+  endtask
+
   task automatic finish_run();
     if (finished)
       return;
@@ -2312,6 +2568,8 @@ module color_decoder_tb;
       "scan_enable": run_scan_enable();
       "status_collision": run_status_collision();
       "snapshot_collision": run_snapshot_collision();
+      "apb_release": run_apb_release();
+      "answer_reset": run_answer_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
