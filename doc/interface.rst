@@ -286,7 +286,9 @@ Format errors
 -------------
 
 A line that breaks a format rule is still decoded, and the block never stops for one. Each tile sets
-the status bits of the errors it has, and counts once in ``ERRORS`` if it has any.
+the status bits of the errors it has, and counts once in ``ERRORS`` if it has any. A tile sets its
+status bits, and counts in ``ERRORS``, between the first beat of its line and the transfer of its
+second sample beat.
 
 .. list-table::
    :header-rows: 1
@@ -319,14 +321,16 @@ Descriptors and lines
 ---------------------
 
 The k-th line after a core reset belongs to the k-th descriptor accepted after that reset.
-``desc_ready`` is high when the core is out of reset and configured (see Resets), ``CONTROL.enable``
-is set in the core, and fewer than 64 descriptors are held. A descriptor is held from its transfer
-until the transfer of its second sample beat.
+A descriptor is held from its transfer until the transfer of its second sample beat. ``desc_ready``
+is a register. It is high in the cycle after an edge at which the core was out of reset and
+configured (see Resets), ``CONTROL.enable`` was set in the core, and the descriptors held before that
+edge, plus one if ``desc_ready`` was high, numbered 63 or fewer.
 
 ``line_ready`` is high only while the line being received belongs to an accepted descriptor.
-The block may also drop it at or between the beats of a line while the line store of the line's lane
-is busy moving an earlier line out (a few cycles at a time). The sender must not wait for
-``line_ready`` before offering a descriptor.
+The block may also drop it at or between the beats of a line while a line store is busy writing an
+earlier beat or moving an earlier line out. While a beat of an accepted descriptor is offered,
+``line_ready`` is low for at most 14 cycles in a row. The sender must not wait for ``line_ready``
+before offering a descriptor.
 
 Samples
 -------
@@ -402,14 +406,17 @@ Registers are 32 bits wide, at word addresses. ``apb_addr`` bits 1:0 are ignored
      - Bits 7:0 ``LANES``, bits 15:8 the design revision (1)
 
 An access to any other offset completes with ``apb_slverr`` = 1 and read data 0. Writes to read-only
-registers are ignored and complete normally. The column "Core" marks registers whose access needs
-the core domain.
+registers are ignored and complete normally, but those marked Core end with ``apb_slverr`` while the
+``pclk`` domain sees the core in reset. The column "Core" marks registers whose access needs the core
+domain.
 
 Every access has at least one wait state: ``apb_ready`` rises no earlier than the second cycle of the
 access phase, and ``apb_rdata`` and ``apb_slverr`` are valid only while it is high. A ``CONTROL``
-write completes without waiting for the core. The new value reaches the core some cycles later, by
-the crossing of Resets and crossings in the plan, and is used from then on. An access that needs the
-core completes once the core has answered, about six ``pclk`` cycles.
+write completes without waiting for the core. Unless a reset comes between, the new value reaches
+the core at most 6.3 ``pclk`` cycles after the write completes, and is used from then on. An access
+that needs the core completes once the core has answered. While neither domain is in reset,
+``apb_ready`` rises by the fifth cycle of the access phase when the handshake is at rest, and by the
+sixteenth when the access waits behind the ``CONTROL`` commands of earlier writes or of an APB reset.
 
 Status, counters and the core's ``CONTROL`` copy live in the core domain and are cleared by a core
 reset. The ``CONTROL`` register itself lives in the ``pclk`` domain and keeps its value through a core
@@ -429,18 +436,18 @@ Where requests meet
    * - Counter increment in the cycle of a read's snapshot
      - The read returns the value before the increment.
    * - 64 descriptors held
-     - ``desc_ready`` low until a tile's second sample beat transfers.
+     - ``desc_ready`` low until the second edge after a tile's second sample beat transfers.
    * - ``smp_ready`` low
      - The beat and its data hold. Lanes stop starting tiles once their row buffers are full, lines
-       collect in the line stores, and ``line_ready`` stays high for lines of accepted descriptors.
+       collect in the line stores, and ``line_ready`` may drop while a line goes into a store.
    * - Two tiles of one column in flight
      - The later tile waits at dispatch until the earlier one has stored its bottom row (ten cycles
        after its start).
    * - Two lanes and one anchor bank
      - Never in one cycle (see the plan's anchor store schedule); not visible at the ports.
    * - ``CONTROL`` write while descriptors flow
-     - The order is free for a few cycles: descriptors offered during the crossing may be taken under
-       the old or the new ``enable``.
+     - Descriptors offered up to 6.3 ``pclk`` cycles after the write completes may be taken under the
+       old or the new ``enable``.
 
 Resets
 ------
@@ -455,28 +462,34 @@ no order between the two resets, and either may be asserted alone at any time.
 - Every descriptor, line and tile in flight is discarded, every column loses its stored row, and
   ``STATUS``, ``TILES``, ``ERRORS`` and the core's copy of ``CONTROL`` are cleared.
 - After ``rst_n`` rises, ``desc_ready`` stays low until the ``pclk`` domain has sent ``CONTROL``
-  again and the core has taken it (a few ``pclk`` cycles). This holds for a reset of any length, even
-  one too short for the ``pclk`` domain to see.
+  again and the core has taken it, at most 9.4 ``pclk`` cycles after ``rst_n`` rises. A ``CONTROL``
+  command that was crossing when the reset came is not taken, so ``desc_ready`` rises only after a
+  command sent after the reset. This holds for a reset of any length, even one too short for the
+  ``pclk`` domain to see.
 - The cache crossbar must discard every line, whole or partly sent, of a descriptor accepted before
   the reset. The first beat offered after the reset belongs to the first descriptor accepted after it.
 - ``CONTROL`` keeps its value. While the ``pclk`` domain sees the core in reset, an access that needs
   the core completes with ``apb_slverr`` = 1 and read data 0, including one that was already waiting
-  for the core when the reset came. Accesses to ``CONTROL`` and ``INFO`` complete normally. An access
-  that needs the core and meets a reset too short to be seen completes normally after it, with the
-  values of the core at that time.
+  for the core when the reset came. Accesses to ``CONTROL`` and ``INFO`` complete normally. Any other
+  access that needs the core and meets a core reset either completes normally, with a value that the
+  register held during the access, or ends with ``apb_slverr`` = 1 and read data 0. A ``STATUS`` W1C
+  that meets a core reset may or may not take effect, and the reset clears ``STATUS`` in either case.
 
 **APB reset alone** (``presetn`` low, ``rst_n`` high).
 
-- ``apb_ready`` falls as ``presetn`` falls. An access in progress is abandoned, and the master must
-  start it again after the reset.
+- ``apb_ready`` falls as ``presetn`` falls. An access in progress is abandoned, its effect may or may
+  not take place, and the master must start it again after the reset.
 - ``CONTROL`` returns to its reset value. After ``presetn`` rises, the ``pclk`` domain sends it to the
-  core, and ``desc_ready`` stays low from the reset until the core has taken it.
+  core. ``desc_ready`` is low from the third ``clk`` edge after the first ``pclk`` edge at which
+  ``presetn`` is low until the core has taken ``CONTROL``, and rises at most 9.3 ``pclk`` cycles after
+  ``presetn`` rises.
 - Tiles in flight are decoded and delivered, and ``STATUS`` and the counters keep their values.
 
 **First cycle after a reset.** An APB access whose setup phase lies in the first ``pclk`` cycle after
-``presetn`` rises waits (``apb_ready`` low) until the APB side has left reset, then completes
-normally. A descriptor offered in the first ``clk`` cycle after ``rst_n`` rises is taken once
-``desc_ready`` rises.
+``presetn`` rises waits (``apb_ready`` low) until the APB side has left reset. An access set up in
+any cycle after ``presetn`` rises completes normally, and one that needs the core waits for the
+``CONTROL`` command that follows the reset. A descriptor offered in the first ``clk`` cycle after
+``rst_n`` rises is taken once ``desc_ready`` rises.
 
 Scan
 ----

@@ -78,7 +78,7 @@ into a buffer as soon as one is free, 256 bits a cycle, and a one-beat line move
 store port is single, and its reads go before writes. A stored beat writes its lower 256 bits from the
 pin register and its upper 256 bits from a hold register in the next cycle, and a skid register behind
 the pins keeps a beat that must wait for the port. ``line_ready`` may therefore drop at or between a line's beats
-while its lane moves a line from the store. The ingress sees each lane's store-read flag through a
+while a line store is busy writing an earlier beat or moving an earlier line out. The ingress sees each lane's store-read flag through a
 register of its own beside the ingress, loaded from the flag's next state.
 
 The ring holds at most 64 descriptors, so a lane holds at most 64 / ``LANES`` lines besides its
@@ -271,10 +271,23 @@ synchronizes ``request`` in a ``bit_synchronizer``, acts once on its rise, captu
 value, and raises ``acknowledge``, which follows the synchronized request. The ``pclk`` side
 synchronizes ``acknowledge``, takes the read value, drops ``request`` and waits for
 ``acknowledge`` to fall. Command and read value are held stable while they cross, so they are
-qualified by the synchronized handshake and need no synchronizer. The core's acknowledge only follows
-the request, so a core reset in any phase leaves the handshake consistent.
+qualified by the synchronized handshake and need no synchronizer.
 
-Three levels cross besides the handshake, each in a ``bit_synchronizer``:
+A core reset clears ``acknowledge`` and the request synchronizer while ``request`` may still be high.
+To avoid acting a second time on a request that it answered before the reset, the core answers no
+request after a reset until it has sampled ``request`` low, and until then it reports itself in reset
+to the ``pclk`` side. A request that was up across the reset is therefore never acted on again, and
+``read_value`` keeps the value captured before the reset until a new request. The ``pclk`` side,
+seeing the core in reset while it waits, drops ``request`` and ends an access with ``apb_slverr``. An
+access whose acknowledge it sampled before the reset completes normally with the value captured
+before it. A ``CONTROL`` command that was crossing when the reset came is not taken, and the ``pclk``
+side sends ``CONTROL`` again because ``configured`` is low. The handshake stays live after a reset of
+either domain, of any length and in any phase.
+
+Three levels cross besides the handshake, each in a ``bit_synchronizer``. The outputs of a domain's
+synchronizers are used from the second edge after that domain's reset, when they hold real samples.
+Until then the ``pclk`` side holds an access that needs the core and keeps the handshake at rest, and
+the core answers no request.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +298,9 @@ Three levels cross besides the handshake, each in a ``bit_synchronizer``:
      - Use
    * - ``core_in_reset``
      - clk to pclk
-     - Accesses that need the core end with ``apb_slverr``
+     - Register ``in_reset`` of ``core_registers``, set by the core reset and cleared once the core,
+       its synchronizer holding real samples, samples ``request`` low. While the ``pclk`` side sees it
+       high, accesses that need the core end with ``apb_slverr`` and no command is sent.
    * - ``configured``
      - clk to pclk
      - Cleared by the core reset, set when the core takes a ``CONTROL`` command. While it is low and
