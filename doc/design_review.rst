@@ -223,3 +223,67 @@ run. Each finding below failed on the layout or the bench as it then stood.
      - minor
      - The picture draws the macros, the units by colour and the clock trunks.
      - ``runs/layout.png``
+
+Handshake review
+----------------
+
+Two faults of the register handshake were found after release 1.1 by directed cases in simulation.
+The mended handshake was then reviewed by a reader who had no part in it, who worked each reset of
+either domain in each handshake state by hand and ran both register units in a randomized simulation
+whose synchronizers resolve either way on a changing input (about 450,000 accesses and 23,000
+``apb_slverr`` endings, no rule broken). That review found no fault of the mend, and the three minor
+cases H3 to H5, which the design had before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A read of ``STATUS`` or ``TILES``, or a ``STATUS`` W1C, set up in the first two ``pclk``
+       cycles after ``presetn`` rose ended with ``apb_slverr`` and data 0, with the core out of
+       reset. The synchronizer of the core's reset state resets to 1, and its reset value was taken
+       as a sample.
+     - serious
+     - Each domain uses its synchronizer outputs only from the second edge after its own reset. Until
+       then the ``pclk`` side holds an access that needs the core and keeps the handshake at rest.
+     - ``apb_release``: core accesses set up in cycles 1 to 5 after ``presetn`` rises
+   * - H2
+     - A core reset of one ``clk`` cycle, after the core had answered a read and while ``request`` was
+       still high, made the core answer the request again and rewrite ``read_value`` five ``clk``
+       cycles after the reset. The ``pclk`` side could load ``apb_rdata`` in that cycle on an
+       acknowledge sampled before the reset, and take a mix of two counts.
+     - serious
+     - After a reset the core answers no request until it has sampled ``request`` low, and reports
+       itself in reset to the ``pclk`` side until then.
+     - ``answer_reset``: eight aimed resets, ``read_value`` watched from the first acknowledge
+       sample to the load of ``apb_rdata``
+   * - H3
+     - A ``STATUS`` W1C launched just after a core reset too short to be seen can be acted on and
+       still end with ``apb_slverr``, because the ``pclk`` side sees the core's reset state after the
+       core has answered.
+     - minor
+     - None in the design. ``STATUS`` is clear after a core reset, so nothing is lost, and the
+       interface states that such a W1C may or may not take effect.
+     - no bench run
+   * - H4
+     - ``desc_ready`` can stay high up to about 17 ``clk`` cycles after ``presetn`` falls, because
+       the APB reset reaches the core as ``refresh_pending`` through a synchronizer, and descriptors
+       are taken under the old ``CONTROL`` meanwhile.
+     - minor
+     - None in the design. The interface states when ``desc_ready`` falls.
+     - no bench run
+   * - H5
+     - A ``STATUS`` W1C abandoned by an APB reset is still acted on by the core, so one that the
+       master repeats after the reset clears twice, bits set in between included.
+     - minor
+     - None in the design. The interface states that an abandoned access may take effect.
+     - no bench run
+
+The review also notes that the APB side leaves its rest state after an APB reset only once the core
+has finished acting on the dropped request, which holds because ``clk`` is about 13.5 times as fast
+as ``pclk``.
