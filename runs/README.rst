@@ -291,6 +291,26 @@ Cells are those of the synthesized netlist, or of the ECO netlist without fill, 
      - -
      - 72%
      - 182,063
+   * - eco-21
+     - routed ECO
+     - 8aada33
+     - +5.5
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 71%
+     - 183,457
+   * - vt-2
+     - threshold swaps
+     - 8aada33
+     - +5.3
+     - 0
+     - +5.5
+     - -
+     - -
+     - 71%
+     - 183,457
 
 Synthesis rows give the synthesis program's own estimate of the miss, before placement. The skew and
 spread figures of the records up to eco-8 come from the skew check before it read its extraction, so
@@ -316,3 +336,4 @@ repair, the chain order, the clock steps of the ECO stage, locked port buffers a
 - `hold-recovery.rst`: hold cells from 15,170 to 6,441, port buffers, the chain order by hold cost and the ECO's clock balance on OpenROAD's extraction, eco-15 to eco-20
 - `release-1.1.rst`: the release run of `make signoff` on commit f7d1f7e, SIGNOFF PASS, its project checks and the figures that moved since release 1.0
 - `leakage-recovery.rst`: the threshold swaps after the ECO stage, standard-cell leakage from 0.910 to 0.462 mW on eco-18 (vt-1)
+- `register-handshake.rst`: two faults of the register handshake after a reset, their mend and tests, and the layout of the mended RTL (eco-21, vt-2)
