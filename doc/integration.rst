@@ -39,11 +39,12 @@ against the netlist, the layout and the block's own timing (see Checks of the vi
 Each timing view is a library of its own name (``color_decoder_ss``, ``color_decoder_shift_ss`` and so
 on) with the cell ``color_decoder``. The chip's timing of a mode must read only that mode's views.
 
-The views of release 1.0 come from eco-14, the layout that the sign-off run of the release commit
-rebuilt and passed (see the README). The figures below come from eco-18, the layout of the flow since
-commit 48fd9ed, which has not had its release run yet. Every input but the two clocks drives one
+The views come from vt-2, the layout of release 1.2, which the release run of commit d8b6093
+rebuilt from a clean checkout and passed (see the README). Every figure below is of vt-2. Every input but the two clocks drives one
 buffer at its pin and every output is driven by one, so each port of the views is one cell pin. The
-SPEF is the one that the ECO stage extracts from its final database. The kit's extraction rules have one set of values, so the same SPEF serves SS and FF.
+SPEF is the one that the ECO stage extracts from its final database. The threshold stage after it
+changes only cell thresholds, whose outlines and pins are the same, so the SPEF holds for the final
+netlist. The kit's extraction rules have one set of values, so the same SPEF serves SS and FF.
 
 Placement
 ---------
@@ -115,9 +116,9 @@ from the VDD grid. The chip's bump grid must hold a VDD bump at (7.776, 5.535) u
 the placement grid, so that each instance has VDD bumps at (7.776 + 51.84 i, 5.535 + 51.84 j) um and
 VSS bumps at (33.696 + 51.84 i, 31.455 + 51.84 j) um from its own origin. The block's static drop was
 analysed with exactly these feed points and the SRAMs taken at 3 mW (256x64) and 5 mW (256x128), and
-read 1.58% on VDD and 1.88% on VSS in the sign-off run. It holds for no other alignment. The drop of
-the chip's own grid adds to the block's, so the chip must keep its share within the rest of the 3%
-budget. The chip draws nothing on M9 over the block other than the bumps' connections, since the
+read 1.66% on VDD and 1.87% on VSS in the release run. It holds for no other alignment. The drop of
+the chip's own grid adds to the block's, so the chip's grid may drop at most 1.34% on VDD and 1.13%
+on VSS at the block's supply pins, to keep the sum within 3%. The chip draws nothing on M9 over the block other than the bumps' connections, since the
 abstract blocks M9 between the straps.
 
 Clocks and resets
@@ -140,7 +141,7 @@ Clocks and resets
 
 The insertion delay from the clock pins to the block's registers, from the timing views at a rising
 edge of zero slew (the views give it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables
-over the input slew), with the mean register arrival from the same sessions, on eco-18. The ``shift``
+over the input slew), with the mean register arrival from the same sessions, on vt-2. The ``shift``
 views give the same figures.
 
 .. list-table::
@@ -154,24 +155,24 @@ views give the same figures.
      - Mean arrival
    * - ``clk``
      - SS
-     - 308.6 ps
-     - 380.1 ps
-     - 338.6 ps
+     - 310.3 ps
+     - 364.9 ps
+     - 336.0 ps
    * - ``clk``
      - FF
-     - 208.5 ps
-     - 269.5 ps
-     - 229.6 ps
+     - 208.2 ps
+     - 252.0 ps
+     - 228.5 ps
    * - ``pclk``
      - SS
-     - 40.5 ps
-     - 43.6 ps
-     - 42.0 ps
+     - 64.5 ps
+     - 68.5 ps
+     - 66.5 ps
    * - ``pclk``
      - FF
-     - 28.6 ps
-     - 30.5 ps
-     - 29.6 ps
+     - 45.0 ps
+     - 47.9 ps
+     - 46.5 ps
 
 Early and late include the 5% derate of the block's timing. The chip's tree must deliver ``clk`` to
 every instance's pin with its own skew budgeted against these figures, since the block's ports were
@@ -187,7 +188,7 @@ Port timing
 The block was closed with these external delays in ``func``, counted from the mean clock arrival at
 the block's registers: line returns 370 ps in and out, descriptors and samples 300 ps, APB 5 ns. In
 ``shift`` every port has 3 ns. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees
-5 fF. The mean arrival lies 338.6 ps after the ``clk`` pin at SS and 229.6 ps at FF (eco-18), so a neighbour
+5 fF. The mean arrival lies 336.0 ps after the ``clk`` pin at SS and 228.5 ps at FF (vt-2), so a neighbour
 launching at its own register clock must deliver a line return within 370 ps of that point. The
 delivered SDC of each mode states the budgets against a register of the block whose arrival is
 nearest the mean (``-reference_pin``), which holds only in flat timing with the block's netlist and
@@ -229,7 +230,7 @@ OpenROAD's timer otherwise drops the gates' only rising arc and leaves every reg
 untimed. Both sessions read the mode's constraints unchanged, so in ``shift`` every clock gate is
 open, the scan flops take ``SI`` and the reset bypass is selected.
 
-On eco-18 the abstract passes, and the timing views give:
+On vt-2 the abstract passes, and the timing views give:
 
 .. list-table::
    :header-rows: 1
@@ -244,47 +245,38 @@ On eco-18 the abstract passes, and the timing views give:
      - 3,362
      - 124
      - 1
-     - 17.2 ps
+     - 15.2 ps
    * - ``func`` FF
      - 3,362
      - 124
-     - 2
-     - 8.7 ps
+     - 1
+     - 7.5 ps
    * - ``shift`` SS
      - 3,362
      - 124
-     - 9
-     - 17.5 ps
+     - 1
+     - 15.2 ps
    * - ``shift`` FF
      - 3,362
      - 124
-     - 10
-     - 9.0 ps
+     - 1
+     - 7.5 ps
 
-The port slacks outside the bound:
+The port slack outside the bound:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
 
-   * - Ports
+   * - Port
      - Difference
      - Cause
-   * - ``apb_wdata[0]``, hold in both modes, setup at FF
-     - 17.2 ps (``func``) and 17.5 ps (``shift``) at SS hold, 8.7 ps at FF hold, 1.5 and 1.6 ps at FF
-       setup, the view pessimistic
-     - The port net drives two inputs of one ``AO332x1`` (B2 and B3). The layout program's timer,
-       and so the view, shortens the cell's delay for inputs that switch together (19.7 ps against
-       36.5 ps from B2 to Y at SS), which the block's timing does not do.
-   * - ``apb_addr[11:4]``, hold, ``shift`` only
-     - 12.3 to 16.6 ps at SS, 6.5 to 9.0 ps at FF, the view pessimistic
-     - In the ``shift`` view alone. The layout program and OpenROAD time these paths alike (114.5 ps
-       of hold slack on ``apb_addr[5]`` at SS), so the difference arises where the view is written.
-       The ``func`` view agrees with the block.
-
-On eco-14, before every port had its buffer, the APB control inputs also missed by 5.4 to 5.8 ps at
-SS setup, and five scan inputs, whose long port wire the view lumped as pin capacitance, by up to
-4.6 ps (10 and 9 misses in ``func``, 19 and 17 in ``shift``).
+   * - ``apb_addr[3]``, hold, both modes
+     - 15.2 ps at SS and 7.5 ps at FF, the view pessimistic
+     - The port net drives two inputs of one ``AO32x1`` (A2 and A3). On such a cell the layout
+       program's timer, and so the view, shortens the delay for inputs that switch together, which
+       the block's timing does not do (traced on ``apb_wdata[0]`` of an earlier layout, whose net
+       drives two inputs of an ``AO332x1``; on vt-2 the arcs of ``apb_addr[3]`` were not compared).
 
 The chip's timing of these ports must allow for the differences above.
 
@@ -294,5 +286,6 @@ Scan
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Shift mode holds ``scan_en`` and
 ``test_mode`` at 1 with both clocks at 100 MHz, and must be entered with the core idle. A reset of both
 domains must follow before functional use. Chains 0 to 14 hold the core's flops, 3,305 or 3,306 each,
-and chain 15 the 55 flops of the ``pclk`` domain. ``SDFHx1`` has only an inverting output, so chains
-0, 3, 6, 9, 12 and 15 give their input inverted at ``scan_out`` and the others give it unchanged.
+and chain 15 the 57 flops of the ``pclk`` domain. ``SDFHx1`` has only an inverting output, and the
+chain order follows the layout, so which chains invert is a property of the layout handed over. On
+vt-2, chains 0, 7 and 15 give their input inverted at ``scan_out`` and the others give it unchanged.

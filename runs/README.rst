@@ -337,3 +337,4 @@ repair, the chain order, the clock steps of the ECO stage, locked port buffers a
 - `release-1.1.rst`: the release run of `make signoff` on commit f7d1f7e, SIGNOFF PASS, its project checks and the figures that moved since release 1.0
 - `leakage-recovery.rst`: the threshold swaps after the ECO stage, standard-cell leakage from 0.910 to 0.462 mW on eco-18 (vt-1)
 - `register-handshake.rst`: two faults of the register handshake after a reset, their mend and tests, and the layout of the mended RTL (eco-21, vt-2)
+- `release-1.2.rst`: the release run of `make signoff` on commit d8b6093, SIGNOFF PASS, the port-register spread at FF and the view check missed, and the figures that moved since release 1.1
