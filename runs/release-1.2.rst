@@ -117,3 +117,5 @@ report's (150,322) by how each counts.
 In the same checkout and build folder afterwards, ``make eqcheck
 EQCHECK_NETLIST=build/color_decoder/vt/color_decoder.v`` proved the final netlist equal to the RTL in
 82 s, and ``bench-lanes2`` measured 16.003 samples a cycle against its goal of 15.95.
+``make hold-cells`` counted 7,230 hold cells on vt-2 (4,656 on register inputs, 1,908 on scan
+inputs, 524 on macro inputs, 142 elsewhere), against 6,441 on eco-18.

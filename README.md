@@ -14,7 +14,7 @@ cycles with four decode lanes. The block is implemented on ASAP7 at 1.35 GHz (SS
 | --- | --- | --- | --- | --- |
 | 1.0 | 330cc08 | SIGNOFF PASS on 28 checks; every project check passed but the timing part of the view check | eco-14 | setup +4.6 ps SS, hold +7.1 ps FF, skew 53.1 / 46.5 ps, port spread 29.6 / 29.5 ps, 15,170 hold cells |
 | 1.1 | f7d1f7e | SIGNOFF PASS on 27 checks, the lock check passing alone on the same commit; every project check passed but the timing part of the view check | eco-18 | setup +30.3 ps SS, hold +3.8 ps FF, skew 55.7 / 50.1 ps, port spread 29.0 / 28.7 ps, 6,441 hold cells, leakage 0.910 mW |
-| 1.2 | d8b6093 | SIGNOFF PASS on 28 checks, the lock check included; the project's checks passed but the port-register spread at FF and the timing part of the view check | vt-2 | setup +10.3 ps SS, hold +4.5 ps FF, skew 49.5 / 39.0 ps, port spread 27.3 / 32.1 ps, SLVT 6.04%, idle 1.37% |
+| 1.2 | d8b6093 | SIGNOFF PASS on 28 checks, the lock check included; the project's checks passed but the port-register spread at FF and the timing part of the view check | vt-2 | setup +10.3 ps SS, hold +4.5 ps FF, skew 49.5 / 39.0 ps, port spread 27.3 / 32.1 ps, 7,230 hold cells, SLVT 6.04%, idle 1.37% |
 
 **Release 1.2 is commit d8b6093.** It mends two faults of the register handshake after a reset
 (run record "Register handshake after a reset") and adds the threshold stage after the ECO stage
@@ -81,8 +81,9 @@ Open:
   slack, `apb_addr[3]` at hold (15.2 ps at SS, 7.5 ps at FF, the view pessimistic). Its port net
   drives two inputs of one cell, which the layout program's timer treats as switching together
   (tool notes, section "Timing views").
-- Hold cells: 6,441 on eco-18, above the aim of 4,000, after three attempts (run record "Hold cells,
-  port buffers and the ECO's clock balance"). They were not counted on vt-2.
+- Hold cells: 7,230 on vt-2 (4,656 on register inputs, 1,908 on scan inputs, 524 on macro inputs;
+  `make hold-cells` in the release run's build), against 6,441 on eco-18 and the aim of 4,000, after
+  three attempts (run record "Hold cells, port buffers and the ECO's clock balance").
 
 Weak points that stand, though no target of the specification is missed:
 
