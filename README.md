@@ -26,7 +26,8 @@ ratio, the rule report and the abstract passed. Two failed, and both stand in `s
 port-register spread of `clk` at FF is 32.1 ps against the plan's 30 ps, and the timing views miss on
 one port each. `make signoff` therefore ended with a failure status, and the release is not signed
 off in full. Release 1.1 (commit f7d1f7e, eco-18) is the last release with every project target met
-but the view check.
+but the view check. The commits after d8b6093 change only documents, run records and the list of
+pending items, so `make` on this commit builds vt-2.
 
 ## Targets and results
 
