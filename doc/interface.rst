@@ -413,8 +413,8 @@ domain.
 Every access has at least one wait state: ``apb_ready`` rises no earlier than the second cycle of the
 access phase, and ``apb_rdata`` and ``apb_slverr`` are valid only while it is high. A ``CONTROL``
 write completes without waiting for the core. Unless a reset comes between, the new value reaches
-the core at most 6.3 ``pclk`` cycles after the write completes, and is used from then on. An access
-that needs the core completes once the core has answered. While neither domain is in reset,
+the core at most 6.3 ``pclk`` cycles after the write completes, and ``desc_ready`` follows it one
+``clk`` cycle later. An access that needs the core completes once the core has answered. While neither domain is in reset,
 ``apb_ready`` rises by the fifth cycle of the access phase when the handshake is at rest, and by the
 sixteenth when the access waits behind the ``CONTROL`` commands of earlier writes or of an APB reset.
 
@@ -446,8 +446,8 @@ Where requests meet
    * - Two lanes and one anchor bank
      - Never in one cycle (see the plan's anchor store schedule); not visible at the ports.
    * - ``CONTROL`` write while descriptors flow
-     - Descriptors offered up to 6.3 ``pclk`` cycles after the write completes may be taken under the
-       old or the new ``enable``.
+     - Descriptors offered up to 6.3 ``pclk`` cycles and one ``clk`` cycle after the write completes
+       may be taken under the old or the new ``enable``.
 
 Resets
 ------
