@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power_grid scan place clock_tree route eco vt final picture handoff check-views check-floorplan check-layout signoff-early ci signoff clean FORCE
+.PHONY: all synth floorplan power_grid scan place clock_tree route eco balance vt final picture handoff check-views check-floorplan check-layout signoff-early ci signoff clean FORCE
 
 all: final picture
 
@@ -34,7 +34,8 @@ inputs_clock_tree := $(BUILD)/place_detail/$(DESIGN_TOP).odb flow/kit.tcl flow/p
 inputs_route := $(BUILD)/clock_tree/$(DESIGN_TOP).odb flow/kit.tcl flow/padding.tcl flow/route.tcl flow/trunk_nets.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_extract := $(BUILD)/route/$(DESIGN_TOP).def flow/extract.tcl
 inputs_eco := $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/extract/$(DESIGN_TOP).spef flow/kit.tcl flow/padding.tcl flow/eco.tcl flow/trunk_nets.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
-inputs_vt := $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/kit.tcl flow/vt_recovery.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
+inputs_balance := $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).def flow/balance_measure.tcl flow/clock_balance.tcl scripts/routed_layout.tcl $(CONSTRAINTS)
+inputs_vt := $(BUILD)/balance/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).spef flow/kit.tcl flow/vt_recovery.tcl $(PNR_SETTINGS) $(CONSTRAINTS)
 inputs_final := $(BUILD)/vt/$(DESIGN_TOP).def flow/stream_gds.py
 inputs_picture := $(BUILD)/vt/$(DESIGN_TOP).def flow/picture.py
 inputs_views := $(BUILD)/vt/$(DESIGN_TOP).odb flow/kit.tcl flow/views.tcl flow/abstract_lef.py
@@ -59,7 +60,8 @@ $(BUILD)/clock_tree/inputs.sha256: $(BUILD)/place_detail/$(DESIGN_TOP).odb
 $(BUILD)/route/inputs.sha256: $(BUILD)/clock_tree/$(DESIGN_TOP).odb
 $(BUILD)/extract/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).def
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/extract/$(DESIGN_TOP).spef
-$(BUILD)/vt/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).odb
+$(BUILD)/balance/inputs.sha256: $(BUILD)/eco/$(DESIGN_TOP).odb
+$(BUILD)/vt/inputs.sha256: $(BUILD)/balance/$(DESIGN_TOP).odb
 $(BUILD)/final/inputs.sha256: $(BUILD)/vt/$(DESIGN_TOP).def
 $(BUILD)/picture/inputs.sha256: $(BUILD)/vt/$(DESIGN_TOP).def
 $(foreach stage,views timing_ss timing_ff timing_shift_ss timing_shift_ff sdc_func sdc_shift,$(BUILD)/$(stage)/inputs.sha256): $(BUILD)/vt/$(DESIGN_TOP).odb
@@ -111,6 +113,21 @@ $(BUILD)/extract/$(DESIGN_TOP).spef: $(BUILD)/extract/inputs.sha256
 eco: $(BUILD)/eco/$(DESIGN_TOP).odb
 $(BUILD)/eco/$(DESIGN_TOP).odb $(BUILD)/eco/$(DESIGN_TOP).def $(BUILD)/eco/$(DESIGN_TOP).v $(BUILD)/eco/$(DESIGN_TOP).spef &: $(BUILD)/eco/inputs.sha256
 	$(layout) $(call run_pnr,eco,flow/eco.tcl)
+
+# port-register balance after the ECO's routing
+# The clusters are timed as the skew check times them: OpenROAD's extraction of the DEF, one corner
+# a session.
+balance: $(BUILD)/balance/$(DESIGN_TOP).odb
+$(BUILD)/balance/$(DESIGN_TOP).odb $(BUILD)/balance/$(DESIGN_TOP).def $(BUILD)/balance/$(DESIGN_TOP).v &: $(BUILD)/balance/inputs.sha256
+	pids=; for corner in ss ff; do \
+	    BALANCE_CORNER=$$corner BALANCE_TABLE=$(BUILD)/balance/$$corner.txt TEST_PINS_FREE=1 \
+	        CHECK_DEF=$(BUILD)/eco/$(DESIGN_TOP).def CHECK_SPEF=$(BUILD)/balance/$$corner.spef \
+	        openroad -exit -no_init -no_splash -threads 4 flow/balance_measure.tcl > $(BUILD)/balance/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in ss ff; do grep -q '^balance: .* timed at' $(BUILD)/balance/$$corner.log || { tail -20 $(BUILD)/balance/$$corner.log; failed=1; }; done; \
+	test $$failed -eq 0
+	$(layout) $(call run_pnr,balance,flow/clock_balance.tcl)
 
 # leakage recovery: thresholds raised where setup slack allows
 # The swaps keep every outline and pin, so the ECO's extraction stays that of the final layout.

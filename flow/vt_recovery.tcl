@@ -1,6 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 
-read_db $build/eco/$top.odb
+read_db $build/balance/$top.odb
 read_spef -corner slow $build/eco/$top.spef
 read_spef -corner fast $build/eco/$top.spef
 set ::clock_tree_built 1
