@@ -184,7 +184,8 @@ run. Each finding below failed on the layout or the bench as it then stood.
      - serious
      - The check reads its extraction through a SPEF and fails on a loaded net without parasitics.
        The ECO stage delays every cluster of port registers that arrives more than 29 ps early by a
-       buffer in front of its driver, from the extracted arrivals.
+       buffer in front of its driver, from the extracted arrivals, and the balance stage after the
+       ECO's routing moves the drivers of clusters still early to a slower threshold.
      - ``make checks`` (clock skew at SS and FF); run record "Skew, port-register spread and hold
        buffers"
    * - C2

@@ -335,6 +335,16 @@ and of every cluster more than 50 ps behind the latest register at SS. The buffe
 pin beside it and adds 16 to 23 ps at SS and 10 to 15 ps at FF. The new stub nets are trunk nets and
 route on M6 and M7.
 
+The ECO stage's hold cells and routing move the clusters again, and its fast-corner arrivals are
+estimated in a session that holds both corners. The balance stage after it therefore extracts the
+ECO's DEF as the skew check does and times each cluster of port registers with its clock driver at
+SLVT, LVT and RVT, one corner a session. A slower threshold delays a cluster by about 7 ps (LVT) or
+19 ps (RVT) at SS and 2.6 or 6.5 ps at FF. Each cluster that starts more than the window before the
+latest one at either corner gets the first threshold that brings it inside at both, ends no later
+than the latest, and keeps 20 ps of setup slack at SS and 3 ps of hold slack. The window is the
+narrowest, in steps of 0.5 ps up to 30 ps, that every cluster fits. A threshold swap keeps outlines,
+pins and wires, so the ECO's extraction stays that of the final layout.
+
 Hold is repaired once, in the ECO stage, from the extracted wires, at every end under 1 ps in the
 corner where it fails. Repairs before routing, at estimated wires, added cells of which most were
 not needed once the design was routed.
