@@ -311,6 +311,26 @@ Cells are those of the synthesized netlist, or of the ECO netlist without fill, 
      - -
      - 71%
      - 183,457
+   * - balance-1
+     - port-cluster balance
+     - cc31c2d
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 71%
+     - 183,457
+   * - vt-3
+     - threshold swaps
+     - cc31c2d
+     - +5.3
+     - 0
+     - +5.5
+     - -
+     - -
+     - 71%
+     - 183,457
 
 Synthesis rows give the synthesis program's own estimate of the miss, before placement. The skew and
 spread figures of the records up to eco-8 come from the skew check before it read its extraction, so
@@ -319,7 +339,8 @@ below describe the runs that decided something. Eco-10 and eco-11 were trials of
 step of the ECO stage that were not committed, and eco-13 the same layout as eco-12 with the trunk nets
 shared between the route and ECO stages. Eco-15 to eco-17, eco-19 and eco-20 were trials of the hold
 repair, the chain order, the clock steps of the ECO stage, locked port buffers and power recovery
-(run record ``hold-recovery.rst``); their overflow was not read.
+(run record ``hold-recovery.rst``); their overflow was not read. Balance-1 is the balance stage on
+eco-21, which changes only the thresholds of ten clock drivers and is not timed by the layout program.
 
 - `synthesis-size.rst`: the first synthesis and the decision on ``LANES``
 - `placement-timing.rst`: placed timing from -158 ps to +31.5 ps
@@ -338,3 +359,5 @@ repair, the chain order, the clock steps of the ECO stage, locked port buffers a
 - `leakage-recovery.rst`: the threshold swaps after the ECO stage, standard-cell leakage from 0.910 to 0.462 mW on eco-18 (vt-1)
 - `register-handshake.rst`: two faults of the register handshake after a reset, their mend and tests, and the layout of the mended RTL (eco-21, vt-2)
 - `release-1.2.rst`: the release run of `make signoff` on commit d8b6093, SIGNOFF PASS, the port-register spread at FF and the view check missed, and the figures that moved since release 1.1
+- `port-balance.rst`: the port-register spread at FF from 32.1 to 28.8 ps by a balance of the port clusters after the ECO's routing (balance-1, vt-3)
+- `release-1.3.rst`: the release run of `make signoff` on commit cc31c2d, SIGNOFF PASS, every project check passing but the timing part of the view check
