@@ -39,8 +39,8 @@ against the netlist, the layout and the block's own timing (see Checks of the vi
 Each timing view is a library of its own name (``color_decoder_ss``, ``color_decoder_shift_ss`` and so
 on) with the cell ``color_decoder``. The chip's timing of a mode must read only that mode's views.
 
-The views come from vt-2, the layout of release 1.2, which the release run of commit d8b6093
-rebuilt from a clean checkout and passed (see the README). Every figure below is of vt-2. Every input but the two clocks drives one
+The views come from vt-3, the layout of release 1.3, which the release run of commit cc31c2d
+rebuilt from a clean checkout and passed (see the README). Every figure below is of vt-3. Every input but the two clocks drives one
 buffer at its pin and every output is driven by one, so each port of the views is one cell pin. The
 SPEF is the one that the ECO stage extracts from its final database. The threshold stage after it
 changes only cell thresholds, whose outlines and pins are the same, so the SPEF holds for the final
@@ -141,7 +141,7 @@ Clocks and resets
 
 The insertion delay from the clock pins to the block's registers, from the timing views at a rising
 edge of zero slew (the views give it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables
-over the input slew), with the mean register arrival from the same sessions, on vt-2. The ``shift``
+over the input slew), with the mean register arrival from the same sessions, on vt-3. The ``shift``
 views give the same figures.
 
 .. list-table::
@@ -157,7 +157,7 @@ views give the same figures.
      - SS
      - 310.3 ps
      - 364.9 ps
-     - 336.0 ps
+     - 336.1 ps
    * - ``clk``
      - FF
      - 208.2 ps
@@ -188,7 +188,7 @@ Port timing
 The block was closed with these external delays in ``func``, counted from the mean clock arrival at
 the block's registers: line returns 370 ps in and out, descriptors and samples 300 ps, APB 5 ns. In
 ``shift`` every port has 3 ns. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees
-5 fF. The mean arrival lies 336.0 ps after the ``clk`` pin at SS and 228.5 ps at FF (vt-2), so a neighbour
+5 fF. The mean arrival lies 336.1 ps after the ``clk`` pin at SS and 228.5 ps at FF (vt-3), so a neighbour
 launching at its own register clock must deliver a line return within 370 ps of that point. The
 delivered SDC of each mode states the budgets against a register of the block whose arrival is
 nearest the mean (``-reference_pin``), which holds only in flat timing with the block's netlist and
@@ -230,7 +230,7 @@ OpenROAD's timer otherwise drops the gates' only rising arc and leaves every reg
 untimed. Both sessions read the mode's constraints unchanged, so in ``shift`` every clock gate is
 open, the scan flops take ``SI`` and the reset bypass is selected.
 
-On vt-2 the abstract passes, and the timing views give:
+On vt-3 the abstract passes, and the timing views give:
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +276,7 @@ The port slack outside the bound:
      - The port net drives two inputs of one ``AO32x1`` (A2 and A3). On such a cell the layout
        program's timer, and so the view, shortens the delay for inputs that switch together, which
        the block's timing does not do (traced on ``apb_wdata[0]`` of an earlier layout, whose net
-       drives two inputs of an ``AO332x1``; on vt-2 the arcs of ``apb_addr[3]`` were not compared).
+       drives two inputs of an ``AO332x1``; on vt-3 the arcs of ``apb_addr[3]`` were not compared).
 
 The chip's timing of these ports must allow for the differences above.
 
@@ -288,4 +288,4 @@ The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Shift mode 
 domains must follow before functional use. Chains 0 to 14 hold the core's flops, 3,305 or 3,306 each,
 and chain 15 the 57 flops of the ``pclk`` domain. ``SDFHx1`` has only an inverting output, and the
 chain order follows the layout, so which chains invert is a property of the layout handed over. On
-vt-2, chains 0, 7 and 15 give their input inverted at ``scan_out`` and the others give it unchanged.
+vt-3, chains 0, 7 and 15 give their input inverted at ``scan_out`` and the others give it unchanged.

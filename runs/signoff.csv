@@ -15,8 +15,8 @@ color_decoder,exceptions,9
 color_decoder,hold_slack_ns,0.004485
 color_decoder,max_delays_ns,10.7407
 color_decoder,period_ns,0.7407
-color_decoder,power_mw,321.99
-color_decoder,setup_slack_ns,0.010322
+color_decoder,power_mw,321.986
+color_decoder,setup_slack_ns,0.010962
 color_decoder,synth_cells,150298
 color_decoder,timed_endpoints,206980
 color_decoder,wire_length_um,2.59602e+06
